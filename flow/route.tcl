@@ -4,11 +4,12 @@ read_db $::env(PNR_DIR)/groute.odb
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Route in detail
-# The iteration cap stops a route that is not converging. Its remaining
-# violations are then written out and the stage fails below.
+# The iteration cap stops a route that is not converging. The violation report
+# is rewritten after every iteration, so a stopped run can still be read.
 set drc_report $::env(PNR_DIR)/route_drc.rpt
 set end_iteration [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 40}]
-detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
+  -droute_end_iter $end_iteration -verbose 1
 
 # Repair antennas left after detailed routing
 check_antennas

@@ -31,9 +31,11 @@ klayout -n sg13g2 -zz -r "$scripts/filler.py" \
   "$pnr_dir/final_sealed.gds"
 
 # Fill Activ and GatPoly in tiles
-# A 12 um tile holds two Activ squares of 4.6 um and two GatPoly squares of
-# 4.2 um in a checkerboard, 1.6 um apart, also across tile edges. What the tiles
-# leave is filled with 6 um tiles of one GatPoly square, because the cells give
+# A 12 um tile holds two Activ squares of 5 um, the largest that the fill
+# rules allow, and two GatPoly squares of 4.2 um in a checkerboard, at least
+# 1.2 um apart, also across tile edges. Squares of 4.6 um left the die at
+# 34.8% Activ against the 35% minimum. What the tiles leave is filled with
+# 6 um tiles of one GatPoly square, because the cells give
 # GatPoly less of its 15% than they give Activ of its 35%. Tiles go only where
 # no cell, pad or macro lies within 1.1 um, inside the seal ring. The metal
 # fill, the grid's vias and the seal ring are instances too, and are left out
@@ -81,7 +83,7 @@ def place_tiles(region, tile, step):
     return remaining
 
 mixed, mixed_step = make_tile("sandpiper_fill_mixed", 12.0, [
-    (0.7, 0.7, 4.6, activ), (6.7, 6.7, 4.6, activ),
+    (0.7, 0.7, 5.0, activ), (6.5, 6.5, 5.0, activ),
     (6.9, 0.9, 4.2, gatpoly), (0.9, 6.9, 4.2, gatpoly)])
 poly, poly_step = make_tile("sandpiper_fill_poly", 6.0, [(0.8, 0.8, 4.4, gatpoly)])
 print(f"seal_fill: {free.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free")

@@ -22,6 +22,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Deck options
+# The kit's extra rules are left out, as a release run leaves them out above
+# 10,000 cells. With them the deck takes over an hour on this die.
+[decks]
+extra_rules = false
+
 # Kit SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
