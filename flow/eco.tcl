@@ -22,12 +22,15 @@ read_sdc $::env(PNR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# Extract once and annotate both corners
-define_process_corner -ext_model_index 0 nominal
-proc extract_both {} {
-  set spef $::env(PNR_DIR)/eco.spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+# Extract a saved database and annotate both corners
+# Extraction runs in a session of its own, because extract_parasitics
+# rewrites the router's wires, and the router then stops on the
+# non-orthogonal segments that it leaves (DRT-1010).
+set ::extract_script [file join [file dirname [info script]] extract.tcl]
+proc extract_both {db} {
+  set spef [file rootname $db].spef
+  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -exit -threads [thread_count] \
+    $::extract_script >@ stdout 2>@ stderr
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -41,8 +44,8 @@ if {$spef_dir ne "" && [file exists $spef_dir/slow_1p08V_125C.spef] && [file exi
   read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
   puts "eco: parasitics from $spef_dir"
 } else {
-  extract_both
-  puts "eco: parasitics extracted here"
+  extract_both $::env(PNR_DIR)/route.odb
+  puts "eco: parasitics extracted from the routed database"
 }
 
 puts "eco: before"
@@ -55,6 +58,7 @@ set hold_slack [sta::worst_slack_cmd min]
 # Patch only when a path fails
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   puts "eco: no violation, the database is passed on unchanged"
+  write_db $::env(PNR_DIR)/eco.odb
 } else {
   set block [ord::get_db_block]
 
@@ -70,8 +74,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   set_global_routing_layer_adjustment Metal3 0.3
   set_global_routing_layer_adjustment Metal4-Metal5 0.1
   global_route -start_incremental
+  repair_design
   if {$setup_slack < 0.0} {
-    repair_timing -setup -setup_margin 0.05 -max_passes 5
+    repair_timing -setup -setup_margin 0.05
   }
   if {$hold_slack < 0.0} {
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
@@ -113,14 +118,57 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   # Reroute the patch
   global_route -end_incremental
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-  detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -droute_end_iter 20 -verbose 1
-  check_antennas
+  set end_iteration [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 20}]
 
-  extract_both
+  # Route the patch in detail
+  # A pin of the patch can find every access point taken by old wires
+  # (DRT-1231). A resized cell then gets its old master back, the wires of
+  # every net within 2 um of the cell are destroyed, and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$pins eq "" || $attempt == 4} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set name [$inst getName]
+      if {[dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 1]]
+      }
+      set box [$inst getBBox]
+      set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+      set cleared 0
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+            [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+          }
+        }
+      }
+      utl::info FLW 81 "No access point on $pin, rerouting $cleared nets around it."
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  check_antennas
+  write_db $::env(PNR_DIR)/eco.odb
+
+  extract_both $::env(PNR_DIR)/eco.odb
   puts "eco: after"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
 }
-
-write_db $::env(PNR_DIR)/eco.odb
