@@ -11,6 +11,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# Give every tie load its own tie cell
+# Synthesis shares one tie cell per constant, and repair skips tie nets, so in
+# run route-12d a single sg13g2_tiehi drove 849 SRAM mask pins at 11 ns of slew.
+repair_tie_fanout -separation 5.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5.0 sg13g2_tielo/L_LO
+
 # Spread the cells
 # A target of 0.6 keeps each unit compact where the pad ring leaves room. When
 # the cells need more, the placer raises it to the smallest feasible density.

@@ -89,6 +89,24 @@ poly, poly_step = make_tile("sandpiper_fill_poly", 6.0, [(0.8, 0.8, 4.4, gatpoly
 print(f"seal_fill: {free.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free")
 left = place_tiles(free, mixed, mixed_step)
 place_tiles(left, poly, poly_step)
+
+# Fill Metal1 to Metal5 between the routes
+# The kit's filler keeps its 1 um squares 1.5 to 2 um apart, which left the
+# routed die at 33.5% of Metal2 against the 35% minimum. Squares of 1 um at
+# the fill rules' 0.42 um spacing go into what it leaves, with its keep-outs.
+trans = pya.Region(top.begin_shapes_rec(layout.layer(26, 0)))
+no_metal_fill = pya.Region(top.begin_shapes_rec(layout.layer(160, 0)))
+for number, drawing in ((1, 8), (2, 10), (3, 30), (4, 50), (5, 67)):
+    filler_layer = layout.layer(drawing, 22)
+    blocked = pya.Region(top.begin_shapes_rec(layout.layer(drawing, 0)))
+    blocked += pya.Region(top.begin_shapes_rec(filler_layer))
+    blocked.size(um(0.42))
+    for datatype in (23, 24):
+        blocked += pya.Region(top.begin_shapes_rec(layout.layer(drawing, datatype)))
+    blocked += trans.sized(um(1.0)) + no_metal_fill
+    square, step = make_tile(f"sandpiper_fill_metal{number}", 1.42, [(0.0, 0.0, 1.0, filler_layer)])
+    place_tiles(inside - blocked, square, step)
+
 layout.write(target)
 EOF
 klayout -zz -r "$fill_script" \
