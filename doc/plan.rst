@@ -655,12 +655,13 @@ current density asks for only about 1 um of TopMetal per pad (14 mA at
        current.
    * - Spines and mesh
      - 12 mV
-     - One 30 um spine per core supply pad, and 10 um straps every 150 um
-       per net on TopMetal1 and TopMetal2, left out within 50 um of a spine.
+     - One 30 um spine per core supply pad, 5 um TopMetal1 straps every
+       60 um and 10 um TopMetal2 straps every 80 um per net, each kept 5 um
+       from a spine.
    * - Via stacks
      - 4 mV
-     - Stacks from TopMetal1 to the Metal1 rails, across the full strap
-       width.
+     - Stacks from TopMetal1 to the Metal1 rails, 8 cut columns (3.3 um)
+       wide under every strap, spine and ring side.
    * - Metal1 rails
      - 2 mV
      - 0.44 um follow-pin rails between straps.
@@ -671,11 +672,20 @@ current density asks for only about 1 um of TopMetal per pad (14 mA at
      - 2 mV
      -
 
-As a check on the mesh share, a 10 um TopMetal1 strap across the core has
-1,958 / 10 x 0.021 = 4.1 ohm. Loaded evenly with the 5.4 mA of its 150 um
-stripe (70 mA x 150 / 1,958) and fed at both ends, it drops
-I R / 8 = 2.8 mV, before the spines and the crossing TopMetal2 straps share
+As a check on the mesh share, a 5 um TopMetal1 strap across the core has
+1,958 / 5 x 0.021 = 8.2 ohm. Loaded evenly with the 2.1 mA of its 60 um
+stripe (70 mA x 60 / 1,958) and fed at both ends, it drops
+I R / 8 = 2.2 mV, before the spines and the crossing TopMetal2 straps share
 the load.
+
+The via stacks are narrow on purpose. Each stack blocks Metal2 to Metal5
+across its width on its rail, and a stack across a 30 um spine at every
+rail of its net left the cells under the spine no way out on Metal2 and
+Metal4: the first detailed route of run route-12d had 5,160 shorts to the
+supply under the spines alone. An 8-column stack (Via1 to Via4 at 20 ohm a
+cut, about 10 ohm in all) carries about 45 uA, the current of 60 um of two
+rows at 1.25 times the functional power, so it drops under 0.5 mV. A
+60 um pitch keeps the Metal1 rail between two stacks of a net short.
 
 The ring is 30 um per net, the widest TopMetal line that the kit allows
 without slots. From the pads inwards, the ring region holds a 7.5 um gap,
@@ -683,7 +693,7 @@ the 30 um VDD ring, a 5 um gap, the 30 um VSS ring and a 7.5 um offset to
 the core, 80 um in all, so VDD is outermost. West and east pads run their TopMetal2
 pin straight into a TopMetal2 spine. On the south and north a VDD pad joins
 the outer ring, and a VSS pad reaches its TopMetal1 spine through a
-TopVia2 array over its own bus.
+TopVia2 array over its own bus and a TopMetal1 bus under the VDD ring.
 
 An OpenROAD static IR estimate on an earlier placed netlist gave a worst
 drop of 13.4 mV on VDD and 16.5 mV on VSS. It is an estimate on an earlier

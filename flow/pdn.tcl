@@ -69,12 +69,13 @@ foreach feed $feeds {
 }
 
 # Fill in the mesh between the spines
-# Straps are left out within 50 um of a spine, which clears the 65 um pad
-# stubs that join the spines in the ring.
-set strap_width 10.0
-set strap_pitch 150.0
-set clearance 50.0
-foreach {layer span} [list TopMetal1 [expr {$core_x1 - $core_x0}] TopMetal2 [expr {$core_y1 - $core_y0}]] {
+# TopMetal1 straps are narrow and close, because each one drops a via stack
+# to every rail of its net, and TopMetal2 straps carry the current across the
+# core. A strap keeps 5 um from a spine and from the pad stub on its axis.
+foreach {layer span strap_width strap_pitch} [list \
+    TopMetal1 [expr {$core_x1 - $core_x0}] 5.0 60.0 \
+    TopMetal2 [expr {$core_y1 - $core_y0}] 10.0 80.0] {
+  set clearance [expr {($spine_width + $strap_width) / 2.0 + 5.0}]
   foreach {net start} [list VDD 37.5 VSS [expr {37.5 + $strap_pitch / 2.0}]] {
     for {set offset $start} {$offset < $span - $strap_width} {set offset [expr {$offset + $strap_pitch}]} {
       set free 1
@@ -92,10 +93,12 @@ foreach {layer span} [list TopMetal1 [expr {$core_x1 - $core_x0}] TopMetal2 [exp
 }
 
 # Connect the layers
-# The stacks down to the rails span the full strap width, because each Via1 to
-# Via4 cut is 20 ohm.
+# A stack down to a rail is cut to 8 columns (3.3 um) under every strap, spine
+# and ring side. A full-width stack under a 30 um spine cut every Metal2 and
+# Metal4 track across it at each rail of its net, and the pins of the cells
+# below could not escape (5,160 of 7,700 supply shorts in the detailed route).
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 8
 
 # Strap the SRAMs on Metal5
 # Metal5 rows cross the Metal4 pins VDD!, VDDARRAY! and VSS! at a pitch that
@@ -113,7 +116,7 @@ pdngen
 # run straight into the TopMetal2 spines. On the south and north a VDD pin
 # joins the outer TopMetal2 ring, which must be VDD. A VSS pad there reaches
 # its TopMetal1 spine through a TopVia2 array over its own vss bus, the pad's
-# TopMetal1 strip nearest the core.
+# TopMetal1 strip nearest the core, and a TopMetal1 bus under the outer ring.
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
 set via [[ord::get_db_tech] findVia TopVia2EWNS]
@@ -238,7 +241,8 @@ foreach feed $feeds {
         set stub_end [expr {$ring_edge - $inward * $ring_spacing}]
         set bus_start [expr {$pad_edge - $inward * 20.0}]
         add_box $net $tm2 $px0 $pin_near $px1 $stub_end
-        add_box $net $tm1 [expr {$x - $half}] $bus_start [expr {$x + $half}] [expr {$ring_edge + $inward * 1.0}]
+        add_box $net $tm1 [expr {$x - $half}] $bus_start [expr {$x + $half}] \
+          [expr {$ring_edge + $inward * ($ring_width + $ring_spacing + 1.0)}]
         add_vias $net $via [expr {$x - $half}] $bus_start [expr {$x + $half}] $stub_end
       }
     }
