@@ -695,9 +695,13 @@ pin straight into a TopMetal2 spine. On the south and north a VDD pad joins
 the outer ring, and a VSS pad reaches its TopMetal1 spine through a
 TopVia2 array over its own bus and a TopMetal1 bus under the VDD ring.
 
-An OpenROAD static IR estimate on an earlier placed netlist gave a worst
-drop of 13.4 mV on VDD and 16.5 mV on VSS. It is an estimate on an earlier
-netlist, and the IR-drop run on the routed design is planned.
+The project's IR-drop run (``make ir-drop``) feeds each rail only at its
+pads and loads it with 1.25 times the higher of the two powers. With the
+grid above drawn on the placement of run route-12d, it read 14.0 mV on VDD
+and 22.8 mV on VSS against 24 mV, at a vectorless full-load functional
+power of 288.7 mW (every register at half a toggle per cycle). The
+sign-off power check measured 68.6 mW on the sustained workload, and the
+sign-off IR check 5.1 mV at that power, on the older grid.
 
 Clock
 -----

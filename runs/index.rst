@@ -87,6 +87,25 @@ Area is the standard-cell area of the last database.
      - 0
      - n/a
      - 1.42
+   * - route-12d, routed
+     - ``9a64cc7``
+     - sign-off on the routed database (route capped at 8 iterations, ECO
+       failed)
+     - -3.58 (sign-off)
+     - -642.2
+     - -0.47 (``bx_strobe``)
+     - 0
+     - 5,181 (router), 2,519 (sign-off)
+     - 1.43
+   * - route-12e
+     - ``bf27c4e``
+     - detailed route, clean
+     - -3.81 (extracted, before the ECO)
+     - -326.6
+     - -0.41
+     - 0
+     - 0
+     - see its record
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
@@ -110,3 +129,4 @@ Records:
    congestion
    power_grid
    route_12d
+   route_12e

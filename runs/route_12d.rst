@@ -180,6 +180,45 @@ The first iterations took 11, 10 and 9 minutes, the later ones about 5.
 The route was still running, near 2,660 violations in its tenth iteration,
 at the end of the session, so this run has no routed database either.
 
+Shorts under the grid's via stacks
+----------------------------------
+
+From the fourth iteration on, about 2,400 Metal3 shorts stayed put while
+everything else cleared. The route was run again with its report written
+after every iteration, and the second iteration's report was sorted by
+the TopMetal1 column above each violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Shorts and spacing to VDD or VSS
+     - Between signal nets
+   * - Under a 30 um spine or ring side (300 um of width)
+     - 5,160
+     - 666
+   * - Under a 10 um strap (170 um of width)
+     - 2,477
+     - 689
+   * - Elsewhere
+     - 98
+     - 5,352
+
+Every supply violation sits on a rail line, so these are the via stacks
+that join each TopMetal1 line to every Metal1 rail of its net. A stack
+spans the full width of its line on Metal2 to Metal5, so under a spine no
+Metal2 or Metal4 track crosses the rail, and the cells below can only
+escape sideways on the few Metal3 tracks between two rails. The global
+route does not see this, because the stacks take only a thin slice of each
+global cell. The count per micron of width is about the same under the
+spines and the straps, so the cause is the stack width, not the spine.
+
+The grid was changed in run route-12e: stacks of 8 cut columns (3.3 um)
+under every line, 5 um TopMetal1 straps every 60 um per net and 10 um
+TopMetal2 straps every 80 um. To give the first sign-off run a database,
+this run's detailed route was capped at eight iterations, with the old
+grid, and its remaining violations go into the record below.
+
 Project checks
 --------------
 
@@ -206,3 +245,71 @@ repair and scan in place, wires not yet drawn):
 
 Not run: DRC, LVS, the ECO stage, the GDS and the sign-off command's
 layout, timing and decks groups, all of which need the routed database.
+
+First sign-off run
+------------------
+
+With the route capped at eight iterations (``ROUTE_ITERATIONS=8``), the
+route stage wrote its database with 2,662 violations, found 89 antenna
+violations, added diodes and routed again, and ended with 5,181 violations
+(4,625 Metal3 shorts, nearly all under the spines). The ECO stage then
+failed twice. First the router stopped on non-orthogonal wires
+(DRT-1010), which the ECO's own ``extract_parasitics`` had left in the
+database before the route; extraction now runs in a session of its own.
+Then a pin of the patch found no access point (DRT-1231); the ECO now
+restores a resized cell's master, clears the nets around it and routes
+again. To reach sign-off in this run, the routed database was taken as the
+ECO's output and filled, sealed and streamed by the committed scripts.
+
+``signoff run signoff/sandpiper.toml`` then ran every check in every mode
+and corner, in 68 minutes with 6 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, placement, coverage,
+       crossings, equiv, parasitics, grid, power, corners, constrained,
+       exceptions, sdc, macros, gatesim, ir, rtl, mutants, goals
+     - pass (22 checks)
+   * - routing
+     - fail: 2,519 router markers, 2,138 shorts to VDD or VSS (the stacks
+       above), 74 ports on the bond pads' TopMetal2
+   * - antenna
+     - fail: 8 nets, ratio up to 340 against 200
+   * - drc
+     - fail: M2.b (14, the routing shorts), Metal2 at 33.5% of the die
+       against 35% (M2.j), and 800 um windows under 25% on Metal2 to Metal5
+       (M2Fil.h to M5Fil.h)
+   * - lvs
+     - fail: one short joining VDD, VSS and a signal, from the routing
+       shorts
+   * - slack
+     - fail: setup -3.58 ns in func, bist and tap at the slow corner (1,318
+       endpoints), recovery -0.26 ns from the reset synchroniser, hold
+       -0.47 ns on ``bx_strobe`` at the slow corner and -0.05 ns at the
+       fast corner; shift and capture setup +0.89 ns
+   * - clocks
+     - fail: clock slew up to 591 ps at the typical corner on gated leaf
+       nets (limit 150 ps)
+   * - electrical
+     - fail: one tie cell drives 849 SRAM mask pins (11.3 ns of slew), 143
+       pins over their capacitance, and the tck tree's root drives 16
+       loads (limit 8)
+   * - record
+     - fail: no ``runs/signoff.csv`` yet
+
+Main figures: power 68.6 mW on the sustained workload, IR drop 5.1 mV
+(0.43%) at that power, cell area 1.43 mm², 91,468 placed cells, 7.42 m of
+signal wire.
+
+The workload power is a quarter of the vectorless 288.7 mW that the
+project's IR run assumes (every register at half a toggle per cycle).
+
+Causes and fixes for the next run, besides the grid of route-12e: the
+shared tie cells are split by ``repair_tie_fanout`` before placement, and
+``flow/seal_fill.sh`` adds its own 1 um metal fill squares at the fill
+rules' 0.42 um spacing between the routes. The clock slew on gated leaves,
+the tck root's fanout, the ports on TopMetal2, and the hold on
+``bx_strobe`` at the slow corner are open.

@@ -10,37 +10,39 @@ that completed it. The chip is built in IHP SG13G2 at 120 MHz as one flat
 block, `sandpiper`, with its pad ring (92 pads), ten SRAM macros, full scan in
 eight chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Placed layout, run route-12d](runs/placed.png)
+![Routed layout, run route-12e](runs/layout.png)
 
-The design is **not signed off**. Run route-12d has a placed, scan-stitched
-and clock-tree-built database that global routing completes with no
-overflow. Detailed routing of that database had not converged when these
-records were written, so the GDS, the hand-off views and the full sign-off
-run are still open. The RTL is frozen at commit `9e58f63`.
+The design is **not signed off**. The first full run (route-12d) went from
+the netlist to a filled and sealed GDS and through `signoff run` in all five
+modes and three corners: 22 checks pass, and routing, antenna, DRC, LVS,
+slack, clocks, electrical and record fail. Its routing failures came from
+the power grid's via stacks, which run route-12e replaced; that run's
+detailed route ends with no violation. The RTL is frozen at commit
+`9e58f63`.
 
 ## Targets and results
 
-Figures come from run route-12d unless the row names another run. Runs are
-listed in [runs/index.rst](runs/index.rst).
+Figures come from the sign-off run of route-12d unless the row names
+another run. Runs are listed in [runs/index.rst](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, slow corner | 8.333 ns, setup closed | WNS -0.42 ns, TNS -8.26 ns after the tree (placement parasitics); -1.26 ns and -118.9 ns on the global routes | route-12d |
-| Other modes, slow corner | setup closed | bist -0.49 ns, tap -0.48 ns, shift and capture +0.79 ns | route-12d |
-| Hold, slow and fast corners | closed in every mode | +0.10 ns after repair in every mode, -0.10 ns on the global routes | route-12d |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | WNS -3.58 ns, 1,318 endpoints (no ECO on this database) | route-12d |
+| Shift and capture, slow corner | 40 ns, setup closed | +0.89 ns | route-12d |
+| Hold, slow and fast corners | closed in every mode | -0.47 ns on `bx_strobe` at the slow corner, -0.05 ns at the fast corner | route-12d |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
-| Instances | about 32,000 (estimate) | 68,901 logic cells, 8,988 flops | synthesis at CELLS_PER_SL = 12 |
-| Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 54.7% once placed | route-12d |
+| Instances | about 32,000 (estimate) | 68,901 logic cells, 8,988 flops; 91,468 placed | synthesis at CELLS_PER_SL = 12 |
+| Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 54.6% once placed | route-12e |
 | Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-12d |
-| Scan chains | 8, lengths within 1% | 8 chains of 1,123 to 1,124 cells, 1,427 lockup latches | route-12d |
+| Scan chains | 8, lengths within 1% | 8 chains of 1,123 to 1,124 cells, 1,412 lockup latches | route-12e |
 | Scan shift | every chain end to end on the routed netlist | all 8 chains pass (globally routed database) | route-12d |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 3.21 ns and 0.665 ns (skew fails), typical 2.10 and 0.44, fast 1.46 and 0.31 (estimated wires) | route-12d |
-| Hold buffers | under 8% of cell area | 103 buffers, 0.12% | route-12d |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 3.15 ns and 0.566 ns on estimated wires | route-12e |
+| Hold buffers | under 8% of cell area | 103 buffers, 0.12% (globally routed database) | route-12d |
 | BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass, IDCODE 15A4D0FF (globally routed database) | route-12d |
-| Static IR drop | 2% per rail at 1.25 times the higher power | VDD 36.3 mV, VSS 43.4 mV against 24 mV (vectorless full load, fails) | route-12d |
-| Global routing | no overflow | none after 15 extra iterations | route-12d |
-| DRC and LVS | clean with seal ring and fill | not built yet | none |
+| Static IR drop | 2% per rail at 1.25 times the higher power | 14.0 mV VDD, 22.8 mV VSS against 24 mV (vectorless, new grid on the route-12d placement); sign-off 5.1 mV at the workload's 68.6 mW | route-12e grid, route-12d |
+| Detailed routing | no violation | none (route-12e); 5,181 with the old grid (route-12d) | route-12e |
+| DRC and LVS | clean with seal ring and fill | DRC: metal density and routing shorts; LVS: one short (old grid) | route-12d |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
 set the number of match cells per superlayer to 12, the lowest allowed, and
@@ -55,27 +57,28 @@ all passing in the sign-off command's bench check), mutants and coverage,
 the four-state simulation, constraints for the five modes with crossing
 entries for sign-off, synthesis, the floorplan with the pad ring and macros,
 the power grid, scan replacement and stitching, placement, the clock tree,
-repair in every mode and global routing. The project's own checks for scan
-shift, gate-level BIST, clock insertion and skew, hold-buffer area and IR
-drop are written and seen to fail on bad inputs.
+repair in every mode, global and detailed routing, fill, seal ring and GDS.
+The project's own checks for scan shift, gate-level BIST, clock insertion
+and skew, hold-buffer area and IR drop are written and seen to fail on bad
+inputs.
 
-Open:
+Open items, each with its figure in `signoff/pending`:
 
-- Detailed routing, antenna repair on the routed wires, the ECO stage, fill,
-  seal ring, GDS, hand-off views and the full sign-off run with its pending
-  list ([runs/route_12d.rst](runs/route_12d.rst)). The first detailed route
-  stalled near 26,000 violations, nine in ten of them Metal2 shorts and
-  spacing, so the global route now leaves 40% of Metal2 to pin access and
-  the grid's stacks.
-- Setup in func, bist and tap. The first stage of the match cells and the
-  pairing unit's group score miss by up to 0.5 ns after the tree. A
-  bank-wide register (`layer_skip`) fans out to every tile through about 3
-  ns of buffers, the same pattern that the slot ring removed earlier.
-- Clock skew at the slow corner (0.665 ns against 0.6 ns).
-- IR drop. A strap pitch of 100 um takes a third off the drop
-  ([runs/power_grid.rst](runs/power_grid.rst)), and the VSS feed at the
-  pads adds 5 to 10 mV. The functional power is a vectorless upper bound
-  until the sustained workload's activity replaces it.
+- Setup in func, bist and tap. The ECO on the routed database of
+  route-12e took the extracted WNS from -3.81 ns to about -0.85 ns before
+  its reroute. The first stage of the match cells and the pairing unit's
+  group score bind; a bank-wide register (`layer_skip`) fans out to every
+  tile.
+- Hold on `bx_strobe` at the slow corner (-0.47 ns), recovery from the
+  reset synchroniser (-0.26 ns).
+- Clock slew on gated leaf nets (591 ps at the typical corner against
+  150 ps), and the tck tree's root, which drives 16 loads against 8.
+- The 74 signal ports sit on the bond pads' TopMetal2, above the Metal5
+  limit that the routing check applies to ports.
+- Metal density after routing: the kit's metal fill leaves Metal2 at 33.5%
+  against 35%; `flow/seal_fill.sh` now adds its own fill between the routes.
+- One tie cell drove 849 SRAM mask pins; `flow/place.tcl` now splits the
+  tie cells before placement (from the next run on).
 - A later, better segment does not cancel an earlier, worse one that shares a
   wire (the design review's open item S4).
 
