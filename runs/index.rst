@@ -98,14 +98,14 @@ Area is the standard-cell area of the last database.
      - 5,181 (router), 2,519 (sign-off)
      - 1.43
    * - route-12e
-     - ``bf27c4e``
-     - detailed route, clean
-     - -3.81 (extracted, before the ECO)
-     - -326.6
-     - -0.41
+     - ``bf27c4e``, ECO ``d942f82``
+     - ECO, fill, GDS
+     - -1.96 (extracted, after the ECO)
+     - -264.4
+     - -0.02
      - 0
-     - 0
-     - see its record
+     - 0 (router)
+     - 1.43
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for

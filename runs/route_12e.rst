@@ -135,3 +135,91 @@ Of the 7,999 violations after the second iteration, about 1,000 involve
 VDD or VSS, against 7,700 in route-12d. Antenna checking then found 89
 nets over the ratio, and ``repair_antennas`` added diodes until none was
 left, after which the route is run again around the diodes.
+
+ECO, fill and the project's checks
+----------------------------------
+
+The ECO stage (commit ``d942f82``) extracted the routed database in a
+session of its own and read WNS -3.81 ns, TNS -326.6 ns and hold -0.41 ns
+in func at the slow corner, far worse than the -1.18 ns that the global
+routes had shown. ``repair_design`` and ``repair_timing`` took the
+estimate to -0.85 ns with 127 buffers and 269 resized cells and closed
+hold. The first detailed route of the patch stopped on a pin with no access
+point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin _232765_/A1 does not have access point
+   [INFO FLW-0081] No access point on _232765_/A1, rerouting 24 nets around it.
+
+The second attempt started from 32,795 violations and ended with none
+after four iterations (9,059, 8,293, 144, 0). Extracted again, func reads
+WNS -1.96 ns, TNS -264.4 ns and hold -0.02 ns at the slow corner.
+
+The project's checks on the final database (fill cells in place):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through all eight chains (routed netlist)
+     - pass
+   * - gate-level BIST, TAP readout and IDCODE
+     - pass
+   * - four-state simulation after reset
+     - pass
+   * - hold buffers
+     - pass, 0.18% of cell area
+   * - IR drop, 1.25 times 288.7 mW, fed at the pads
+     - pass, VDD 12.8 mV and VSS 15.0 mV against 24 mV
+   * - clock insertion and skew, extracted wires
+     - fail: slow 2.58 to 4.07 ns (skew 1.49 ns), typical 1.68 to
+       2.83 ns (1.15 ns), fast 1.15 to 2.09 ns (0.94 ns)
+
+On extracted wires the tree is about 0.9 ns slower at its tail than the
+estimate after the tree (3.15 ns and 0.566 ns): 145 registers arrive after
+3.5 ns at the slow corner, the latest behind the hit-store entry gates of
+bank A's tiles 4 and 5, whose buffers see 0.26 to 0.43 ns of slew. The
+tree was built and judged with Metal4 and Metal5 wire estimates, while the
+leaf nets run on Metal2 and Metal3. The next tree must be built with the
+resistance of the layers that the leaves use, and its gated branches
+balanced on that estimate.
+
+A second stream of the same routed database without the ECO
+(``build/pnr_noeco``) gave the same check results, with a clock tail of
+4.19 ns and 1.58 ns of skew at the slow corner.
+
+Metal fill
+----------
+
+The own metal fill of ``flow/seal_fill.sh`` was tried on the routed GDS of
+route-12d. It adds 191,000 to 298,000 squares a layer in 34 minutes, and
+an own density scan (800 um windows in 400 um steps) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Whole die
+     - Worst 800 um window
+   * - Metal1
+     - 44.7%
+     - 34.7%
+   * - Metal2
+     - 36.0%
+     - 19.9%
+   * - Metal3
+     - 45.0%
+     - 25.2%
+   * - Metal4
+     - 46.6%
+     - 26.6%
+   * - Metal5
+     - 47.2%
+     - 26.8%
+
+Metal2 passes over the whole die but stays between 20% and 24% in every
+window over the placed logic, where the cells' pin stubs leave few gaps of
+the 1.84 um that a 1 um square with its 0.42 um keep-outs needs. That is
+still open.

@@ -16,9 +16,11 @@ The design is **not signed off**. The first full run (route-12d) went from
 the netlist to a filled and sealed GDS and through `signoff run` in all five
 modes and three corners: 22 checks pass, and routing, antenna, DRC, LVS,
 slack, clocks, electrical and record fail. Its routing failures came from
-the power grid's via stacks, which run route-12e replaced; that run's
-detailed route ends with no violation. The RTL is frozen at commit
-`9e58f63`.
+the power grid's via stacks, which run route-12e replaced. That run routes
+with no violation, passes through the ECO, fill, seal ring and GDS, and
+passes the project's scan shift, gate-level BIST, four-state, hold-buffer
+and IR-drop checks on its final database; its clock tree fails insertion
+and skew on extracted wires. The RTL is frozen at commit `9e58f63`.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ another run. Runs are listed in [runs/index.rst](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | WNS -3.58 ns, 1,318 endpoints (no ECO on this database) | route-12d |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | WNS -1.96 ns, TNS -264 ns after the ECO (extracted); sign-off read -3.58 ns on route-12d without an ECO | route-12e |
 | Shift and capture, slow corner | 40 ns, setup closed | +0.89 ns | route-12d |
 | Hold, slow and fast corners | closed in every mode | -0.47 ns on `bx_strobe` at the slow corner, -0.05 ns at the fast corner | route-12d |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
@@ -36,11 +38,11 @@ another run. Runs are listed in [runs/index.rst](runs/index.rst).
 | Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 54.6% once placed | route-12e |
 | Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-12d |
 | Scan chains | 8, lengths within 1% | 8 chains of 1,123 to 1,124 cells, 1,412 lockup latches | route-12e |
-| Scan shift | every chain end to end on the routed netlist | all 8 chains pass (globally routed database) | route-12d |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 3.15 ns and 0.566 ns on estimated wires | route-12e |
-| Hold buffers | under 8% of cell area | 103 buffers, 0.12% (globally routed database) | route-12d |
-| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass, IDCODE 15A4D0FF (globally routed database) | route-12d |
-| Static IR drop | 2% per rail at 1.25 times the higher power | 14.0 mV VDD, 22.8 mV VSS against 24 mV (vectorless, new grid on the route-12d placement); sign-off 5.1 mV at the workload's 68.6 mW | route-12e grid, route-12d |
+| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-12e |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 4.07 ns and 1.49 ns on extracted wires (fails; 3.15 and 0.566 ns estimated after the tree) | route-12e |
+| Hold buffers | under 8% of cell area | 0.18% on the final database | route-12e |
+| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-12e |
+| Static IR drop | 2% per rail at 1.25 times the higher power | VDD 12.8 mV, VSS 15.0 mV against 24 mV at 1.25 times 288.7 mW (vectorless); sign-off 5.1 mV at the workload's 68.6 mW (route-12d) | route-12e |
 | Detailed routing | no violation | none (route-12e); 5,181 with the old grid (route-12d) | route-12e |
 | DRC and LVS | clean with seal ring and fill | DRC: metal density and routing shorts; LVS: one short (old grid) | route-12d |
 
@@ -65,18 +67,23 @@ inputs.
 Open items, each with its figure in `signoff/pending`:
 
 - Setup in func, bist and tap. The ECO on the routed database of
-  route-12e took the extracted WNS from -3.81 ns to about -0.85 ns before
-  its reroute. The first stage of the match cells and the pairing unit's
-  group score bind; a bank-wide register (`layer_skip`) fans out to every
-  tile.
+  route-12e took the extracted WNS from -3.81 ns to -1.96 ns. The first
+  stage of the match cells and the pairing unit's group score bind; a
+  bank-wide register (`layer_skip`) fans out to every tile.
+- The clock tree on extracted wires: 4.07 ns of insertion and 1.49 ns of
+  skew at the slow corner in route-12e. The tree is built on Metal4 and
+  Metal5 estimates while its leaves run on Metal2 and Metal3, and the
+  hit-store entry gates of bank A arrive last.
 - Hold on `bx_strobe` at the slow corner (-0.47 ns), recovery from the
   reset synchroniser (-0.26 ns).
 - Clock slew on gated leaf nets (591 ps at the typical corner against
   150 ps), and the tck tree's root, which drives 16 loads against 8.
 - The 74 signal ports sit on the bond pads' TopMetal2, above the Metal5
   limit that the routing check applies to ports.
-- Metal density after routing: the kit's metal fill leaves Metal2 at 33.5%
-  against 35%; `flow/seal_fill.sh` now adds its own fill between the routes.
+- Metal density after routing: the kit's metal fill left Metal2 at 33.5%
+  of the die against 35%. With the own fill of `flow/seal_fill.sh` the die
+  reads 36.0%, but 800 um windows over the logic stay at 20% to 24%
+  against 25%.
 - One tie cell drove 849 SRAM mask pins; `flow/place.tcl` now splits the
   tie cells before placement (from the next run on).
 - A later, better segment does not cancel an earlier, worse one that shares a
