@@ -163,7 +163,15 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     global_route -start_incremental
     global_route -end_incremental
   }
+
+  # Repair antennas on the rerouted nets
+  # The patch's reroute left 52 nets over the ratio in route-12e.
   check_antennas
+  for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+    check_antennas
+  }
   write_db $::env(PNR_DIR)/eco.odb
 
   extract_both $::env(PNR_DIR)/eco.odb

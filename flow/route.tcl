@@ -12,9 +12,11 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
   -droute_end_iter $end_iteration -verbose 1
 
 # Repair antennas left after detailed routing
+# Each reroute around new diodes can lengthen other nets, so repair and route
+# repeat until none is left. One round left 8 nets over the ratio in route-12e.
 check_antennas
-if {[ant::antenna_violation_count] > 0} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
   check_antennas
 }
