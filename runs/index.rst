@@ -99,12 +99,12 @@ Area is the standard-cell area of the last database.
      - 1.43
    * - route-12e
      - ``bf27c4e``, ECO ``d942f82``
-     - ECO, fill, GDS
-     - -1.96 (extracted, after the ECO)
-     - -264.4
-     - -0.02
+     - sign-off after the ECO
+     - -2.66 (sign-off)
+     - -760
+     - -0.07 (``hit_b``)
      - 0
-     - 0 (router)
+     - 0 (router), 10 (deck, without the ECO)
      - 1.43
 
 From place-12c on, overflow is the global router's: FastRoute's total for a

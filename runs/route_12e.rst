@@ -223,3 +223,50 @@ Metal2 passes over the whole die but stays between 20% and 24% in every
 window over the placed logic, where the cells' pin stubs leave few gaps of
 the 1.84 um that a 1 um square with its 0.42 um keep-outs needs. That is
 still open.
+
+Sign-off
+--------
+
+``signoff run`` ran with every check on two streams of this run: the
+routed database without the ECO (``build/pnr_noeco``, from the same
+committed scripts), and the final database through the ECO. Without the
+ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result without the ECO
+   * - 22 checks, as in route-12d
+     - pass
+   * - routing
+     - router markers 0 (2,519 in route-12d); 2 shorts where the west VSS
+       pad's TopMetal2 stub crosses the pad's IOVSS and IOVDD strips;
+       74 ports on the bond pads' TopMetal2
+   * - antenna
+     - 8 nets over the ratio, left after one round of repair
+   * - drc
+     - only M2Fil.h: 10 windows of 800 um under 25% Metal2; M2.j and the
+       other layers' windows pass with the own fill
+   * - lvs
+     - one short, VSS with IOVSS and IOVDD, at the same west VSS pad
+   * - slack
+     - setup -5.07 ns, recovery -1.38 ns, hold -0.51 ns on ``hit_a`` at
+       the slow corner
+   * - clocks
+     - clock slew up to 476 ps at the typical corner on gated leaf nets
+   * - electrical
+     - the shared tie cell on the SRAM mask pins (this run predates the
+       tie split), capacitance, and the tck root's fanout of 16
+   * - record
+     - no ``runs/signoff.csv``
+
+Power on the workload 66.9 mW, sign-off IR drop 2.8 mV, cell area
+1.42 mm², 90,816 placed cells, 7.18 m of signal wire.
+
+Through the ECO, the same checks pass and fail. The differences are
+slack (setup -2.66 ns over 1,365 endpoints, recovery -0.67 ns, hold
+-0.07 ns on ``hit_b``, all at the slow corner, with sign-off's 5% derates),
+antenna (52 nets, from the ECO's reroute), clock slew (460 ps) and 60
+capacitance misses. The ECO's DRC result had not come in when this record
+was written.

@@ -20,18 +20,20 @@ the power grid's via stacks, which run route-12e replaced. That run routes
 with no violation, passes through the ECO, fill, seal ring and GDS, and
 passes the project's scan shift, gate-level BIST, four-state, hold-buffer
 and IR-drop checks on its final database; its clock tree fails insertion
-and skew on extracted wires. The RTL is frozen at commit `9e58f63`.
+and skew on extracted wires. Its sign-off run fails the same eight checks
+as route-12d, with much smaller misses: no router marker, one DRC rule
+(Metal2 coverage over the logic), one LVS short at a supply pad, and setup
+at -2.66 ns. The RTL is frozen at commit `9e58f63`.
 
 ## Targets and results
 
-Figures come from the sign-off run of route-12d unless the row names
-another run. Runs are listed in [runs/index.rst](runs/index.rst).
+Each row names the run that its figure comes from. Runs are listed in [runs/index.rst](runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | WNS -1.96 ns, TNS -264 ns after the ECO (extracted); sign-off read -3.58 ns on route-12d without an ECO | route-12e |
-| Shift and capture, slow corner | 40 ns, setup closed | +0.89 ns | route-12d |
-| Hold, slow and fast corners | closed in every mode | -0.47 ns on `bx_strobe` at the slow corner, -0.05 ns at the fast corner | route-12d |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -2.66 ns, 1,365 endpoints, after the ECO (-3.58 ns on route-12d without one) | route-12e |
+| Shift and capture, slow corner | 40 ns, setup closed | closed (+0.89 ns on route-12d) | route-12e |
+| Hold, slow and fast corners | closed in every mode | -0.07 ns on `hit_b` at the slow corner, closed at the fast corner | route-12e |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
 | Instances | about 32,000 (estimate) | 68,901 logic cells, 8,988 flops; 91,468 placed | synthesis at CELLS_PER_SL = 12 |
@@ -44,7 +46,7 @@ another run. Runs are listed in [runs/index.rst](runs/index.rst).
 | BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-12e |
 | Static IR drop | 2% per rail at 1.25 times the higher power | VDD 12.8 mV, VSS 15.0 mV against 24 mV at 1.25 times 288.7 mW (vectorless); sign-off 5.1 mV at the workload's 68.6 mW (route-12d) | route-12e |
 | Detailed routing | no violation | none (route-12e); 5,181 with the old grid (route-12d) | route-12e |
-| DRC and LVS | clean with seal ring and fill | DRC: metal density and routing shorts; LVS: one short (old grid) | route-12d |
+| DRC and LVS | clean with seal ring and fill | DRC: only Metal2 coverage in 10 windows of 800 um (M2Fil.h); LVS: one short at the west VSS pad's stub | route-12e |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
 set the number of match cells per superlayer to 12, the lowest allowed, and
@@ -74,8 +76,12 @@ Open items, each with its figure in `signoff/pending`:
   skew at the slow corner in route-12e. The tree is built on Metal4 and
   Metal5 estimates while its leaves run on Metal2 and Metal3, and the
   hit-store entry gates of bank A arrive last.
-- Hold on `bx_strobe` at the slow corner (-0.47 ns), recovery from the
-  reset synchroniser (-0.26 ns).
+- Hold on board inputs at the slow corner (-0.07 ns on `hit_b` after the
+  ECO), recovery from the reset synchroniser (-0.67 ns).
+- Antenna: 52 nets after the ECO's reroute; the route and ECO stages now
+  repeat repair and routing.
+- A west VSS pad's TopMetal2 stub crosses the pad's IOVSS and IOVDD strips
+  (two shorts in the routing check, one in LVS).
 - Clock slew on gated leaf nets (591 ps at the typical corner against
   150 ps), and the tck tree's root, which drives 16 loads against 8.
 - The 74 signal ports sit on the bond pads' TopMetal2, above the Metal5
