@@ -266,7 +266,9 @@ Power on the workload 66.9 mW, sign-off IR drop 2.8 mV, cell area
 
 Through the ECO, the same checks pass and fail. The differences are
 slack (setup -2.66 ns over 1,365 endpoints, recovery -0.67 ns, hold
--0.07 ns on ``hit_b``, all at the slow corner, with sign-off's 5% derates),
+-0.07 ns on ``hit_b``, all at the slow corner, with sign-off's 5% derates,
+and hold -0.42 ns in shift and capture, which the ECO does not repair),
 antenna (52 nets, from the ECO's reroute), clock slew (460 ps) and 60
-capacitance misses. The ECO's DRC result had not come in when this record
-was written.
+capacitance misses. The deck again finds only M2Fil.h in 10 windows. This
+run was made with ``--record``, and its figures are in
+``runs/signoff.csv``.

@@ -33,7 +33,7 @@ Each row names the run that its figure comes from. Runs are listed in [runs/inde
 |---|---|---|---|
 | Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -2.66 ns, 1,365 endpoints, after the ECO (-3.58 ns on route-12d without one) | route-12e |
 | Shift and capture, slow corner | 40 ns, setup closed | closed (+0.89 ns on route-12d) | route-12e |
-| Hold, slow and fast corners | closed in every mode | -0.07 ns on `hit_b` at the slow corner, closed at the fast corner | route-12e |
+| Hold, slow and fast corners | closed in every mode | func, bist, tap: -0.07 ns on `hit_b` at the slow corner, closed at the fast corner; shift and capture: -0.42 ns slow, -0.14 ns fast (the ECO repairs func only) | route-12e |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
 | Instances | about 32,000 (estimate) | 68,901 logic cells, 8,988 flops; 91,468 placed | synthesis at CELLS_PER_SL = 12 |
