@@ -133,6 +133,32 @@ foreach {edge row} $rows {
 }
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [concat {*}[dict values $row_pads]]
+
+# Move the signal ports down to the bond pads' Metal5
+# The bond pad stacks every metal from Metal2 up, so the port keeps its place
+# and signals stay on Metal5 and below. Supply ports stay on TopMetal2.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $metal5 {*}$box
+    }
+    $bpin setPlacementStatus $status
+    incr moved
+  }
+}
+utl::info FLW 12 "Moved $moved signal ports to Metal5."
 remove_io_rows
 
 # Check that no supply pad abuts another pad

@@ -112,11 +112,12 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # Join each pad pin to its spine
-# The supply pads carry a TopMetal2 pin on their core side. West and east pins
-# run straight into the TopMetal2 spines. On the south and north a VDD pin
-# joins the outer TopMetal2 ring, which must be VDD. A VSS pad there reaches
-# its TopMetal1 spine through a TopVia2 array over its own vss bus, the pad's
-# TopMetal1 strip nearest the core, and a TopMetal1 bus under the outer ring.
+# A VDD pad carries a TopMetal2 pin on its core side, which runs straight into
+# a west or east TopMetal2 spine, or joins the outer TopMetal2 ring on the
+# south and north, which must be VDD. A VSS pad has TopMetal2 only at its bond
+# edge, across its own IOVSS and IOVDD strips, so it is fed from its TopMetal1
+# strip nearest the core: through a TopVia2 array into a west or east spine,
+# or by a TopMetal1 bus under the outer ring to a south or north spine.
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
 set via [[ord::get_db_tech] findVia TopVia2EWNS]
@@ -200,10 +201,11 @@ if {[dict values $outer_net] ne {VDD VDD}} {
 }
 foreach feed $feeds {
   lassign $feed inst net edge x y
+  set pin_layer [expr {$net eq "VSS" ? "TopMetal1" : "TopMetal2"}]
   set depth -1
   foreach mpin [[[$inst getMaster] findMTerm [string tolower $net]] getMPins] {
     foreach geometry [$mpin getGeometry] {
-      if {[[$geometry getTechLayer] getName] eq "TopMetal2" && [$geometry yMax] > $depth} {
+      if {[[$geometry getTechLayer] getName] eq $pin_layer && [$geometry yMax] > $depth} {
         set depth [$geometry yMax]
         set pin [placed_box $inst [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
       }
@@ -213,15 +215,22 @@ foreach feed $feeds {
   set pad_box [$inst getBBox]
   set half [expr {$spine_width / 2.0}]
   switch $edge {
-    west {
-      set pad_edge [expr {[$pad_box xMax] / double($dbu)}]
-      add_box $net $tm2 $px0 $py0 $pad_edge $py1
-      add_box $net $tm2 $pad_edge [expr {$y - $half}] [expr {$core_x0 + 1.0}] [expr {$y + $half}]
-    }
-    east {
-      set pad_edge [expr {[$pad_box xMin] / double($dbu)}]
-      add_box $net $tm2 $pad_edge $py0 $px1 $py1
-      add_box $net $tm2 [expr {$core_x1 - 1.0}] [expr {$y - $half}] $pad_edge [expr {$y + $half}]
+    west - east {
+      if {$edge eq "west"} {
+        set pad_edge [expr {[$pad_box xMax] / double($dbu)}]
+        set core_edge [expr {$core_x0 + 1.0}]
+      } else {
+        set pad_edge [expr {[$pad_box xMin] / double($dbu)}]
+        set core_edge [expr {$core_x1 - 1.0}]
+      }
+      if {$net eq "VSS"} {
+        set strip_near [expr {$edge eq "west" ? $px0 : $px1}]
+        add_box $net $tm2 $strip_near [expr {$y - $half}] $core_edge [expr {$y + $half}]
+        add_vias $net $via $px0 [expr {$y - $half}] $px1 [expr {$y + $half}]
+      } else {
+        add_box $net $tm2 [expr {$edge eq "west" ? $px0 : $px1}] $py0 $pad_edge $py1
+        add_box $net $tm2 $pad_edge [expr {$y - $half}] $core_edge [expr {$y + $half}]
+      }
     }
     south - north {
       if {$edge eq "south"} {
@@ -238,12 +247,8 @@ foreach feed $feeds {
       if {$net eq [dict get $outer_net $edge]} {
         add_box $net $tm2 $px0 $pin_near $px1 [expr {$ring_edge + $inward * $ring_width}]
       } else {
-        set stub_end [expr {$ring_edge - $inward * $ring_spacing}]
-        set bus_start [expr {$pad_edge - $inward * 20.0}]
-        add_box $net $tm2 $px0 $pin_near $px1 $stub_end
-        add_box $net $tm1 [expr {$x - $half}] $bus_start [expr {$x + $half}] \
+        add_box $net $tm1 [expr {$x - $half}] $pin_near [expr {$x + $half}] \
           [expr {$ring_edge + $inward * ($ring_width + $ring_spacing + 1.0)}]
-        add_vias $net $via [expr {$x - $half}] $bus_start [expr {$x + $half}] $stub_end
       }
     }
   }
