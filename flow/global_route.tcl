@@ -83,6 +83,7 @@ global_route -congestion_iterations 30 \
 # capacitance and setup are repaired again on the routed estimate, and the
 # moved and added cells are routed incrementally.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set_max_transition 0.75 [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts "groute: before repair"

@@ -32,6 +32,14 @@ global_placement -density 0.6 -routability_driven
 if {[info exists ::env(PNR_SDC)] && $::env(PNR_SDC) ne ""} {
   read_sdc $::env(PNR_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Hold data slew to 0.75 ns
+  # With the Liberty limit of 2.5 ns, repair chained sg13g2_buf_1 cells on the
+  # template broadcast and the reset tree, at up to 1.6 ns of slew and 1.4 ns a
+  # stage in run route-12e. The limit is the flow's own and stays out of the
+  # constraints, because the output pads drive the board's 10 pF far slower.
+  set_max_transition 0.75 [current_design]
+
   estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]

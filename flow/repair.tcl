@@ -27,6 +27,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Estimate clock wires on Metal4 and Metal5, where the route stage puts them
 set_wire_rc -clock -layers {Metal4 Metal5}
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Hold data slew to 0.75 ns, as at placement
+set_max_transition 0.75 [current_design]
+
 estimate_parasitics -placement
 
 puts "repair: mode $mode before"
