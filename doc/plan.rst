@@ -690,10 +690,15 @@ rows at 1.25 times the functional power, so it drops under 0.5 mV. A
 The ring is 30 um per net, the widest TopMetal line that the kit allows
 without slots. From the pads inwards, the ring region holds a 7.5 um gap,
 the 30 um VDD ring, a 5 um gap, the 30 um VSS ring and a 7.5 um offset to
-the core, 80 um in all, so VDD is outermost. West and east pads run their TopMetal2
-pin straight into a TopMetal2 spine. On the south and north a VDD pad joins
-the outer ring, and a VSS pad reaches its TopMetal1 spine through a
-TopVia2 array over its own bus and a TopMetal1 bus under the VDD ring.
+the core, 80 um in all, so VDD is outermost. A VDD pad has a TopMetal2 pin
+on its core side, which runs straight into a west or east TopMetal2 spine or
+joins the outer ring on the south and north. A VSS pad has TopMetal2 only at
+its bond edge, across its own IOVSS and IOVDD strips, so it is fed from its
+TopMetal1 strip nearest the core. On the west and east a TopVia2 array over
+that strip takes it into the TopMetal2 spine. On the south and north a
+TopMetal1 bus from the strip runs under the VDD ring into the spine. In run
+route-12e the VSS stubs still crossed the pads' IO strips, which gave the
+routing check two shorts and LVS one.
 
 The project's IR-drop run (``make ir-drop``) feeds each rail only at its
 pads and loads it with 1.25 times the higher of the two powers. With the
@@ -707,13 +712,33 @@ Clock
 -----
 
 The clock pad sits at the southwest corner and most loads are far from it.
-The plan for the tree is a pre-placed trunk of strong buffers from the pad
-on Metal4 and Metal5, at double width and spacing, about 2,100 um to the
-core centre, with one branch per core quadrant built from there. ``tck``
-has its own small tree near the south pads, and its root is delayed to
-match ``clk``'s insertion, so the two act as one clock in ``shift`` and
-``capture``. The clock tree has not been built in a recorded run yet, so the
-figures below are budgets.
+A pre-placed trunk of four ``sg13g2_buf_16`` runs from the pad up the west
+edge and east to the core centre (1,935 um) on Metal4 and Metal5, at double
+width and spacing. Its end drives eight branch buffers, one for the free
+registers and one for the clock gates in each quadrant, each placed at the
+centre of its loads, and the tree builder works below them. The north and
+south quadrants meet at the template row of bank A rather than at the core
+centre, so that no branch crosses that row.
+
+A clock gate whose registers lie on both sides of a macro row, or spread over
+more than 300 um, is cloned after global placement: each local group of its
+registers gets a copy of the gate with the same enable and test enable,
+placed at the group's centre. The entry gates of the match tiles next to the
+template row are the main case. Cloning comes before the scan chains are
+stitched, so a chain that passes from one copy's registers to another's gets
+a lockup latch like any other change of clock branch, and the stitching
+splits north and south at the same row as the tree. Clock nets that the builder leaves with more
+than 8 loads are split, because the fanout limit holds on clock nets too.
+Branches and gates whose registers arrive early then get delay buffers, and
+``tck``'s root gets delay cells until its mean insertion matches ``clk``'s,
+so the two act as one clock in ``shift`` and ``capture``.
+
+The table gives the first budget. On extracted wires, run route-12e (no
+cloning, quadrants split at the core centre) measured 4.07 ns of insertion
+and 1.49 ns of skew at the slow corner, with the late registers behind
+bank A's entry gates. With cloning and the split at the template row, the
+same placement reads 2.61 to 2.95 ns (1st to 99th percentile of the
+registers) on global-route parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -801,8 +826,9 @@ fed from eight kit buffers (``u_scan_out_0`` to ``u_scan_out_7``,
 ``sg13g2_buf_1``) with their inputs tied low.
 
 A lockup latch (``sg13g2_dllrq_1``) is inserted wherever consecutive scan
-cells sit under different clock gates or in different core quadrants (the
-top branches of the tree). The ``tck`` segment leads the chain whose start
+cells sit under different clock gates (clones included) or in different core
+quadrants (the top branches of the tree, split north and south at bank A's
+template row). The ``tck`` segment leads the chain whose start
 lies nearest the TAP. Its two falling-edge cells (``tdo`` and
 ``tdo_enable``) come first, then its rising-edge cells, and one lockup latch
 on ``tck`` hands over to the core cells. A falling-edge cell followed by a

@@ -79,42 +79,7 @@ set tck_pad [pad_of_port tck]
 set tck_root [[$tck_pad findITerm p2c] getNet]
 utl::info FLW 51 "Clock pads [$clk_pad getName] ([$clk_root getName]) and [$tck_pad getName] ([$tck_root getName])"
 
-# Find the macro rows that split the logic
-# A row of SRAMs blocks Metal1 to Metal4, so a clock net with loads on both
-# sides of it detours through a channel. In run route-12e such leaf nets were
-# routed at up to four times their half-perimeter.
-set macro_rows {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key [list [$box yMin] [$box yMax]]
-  set index [lsearch -exact -index 0 $macro_rows $key]
-  if {$index < 0} {
-    lappend macro_rows [list $key [list [list [$box xMin] [$box xMax]]]]
-  } else {
-    lset macro_rows $index 1 end+1 [list [$box xMin] [$box xMax]]
-  }
-}
-set strips {}
-foreach row $macro_rows {
-  lassign $row key spans
-  set width 0
-  foreach span $spans {
-    incr width [expr {[lindex $span 1] - [lindex $span 0]}]
-  }
-  if {$width > 0.5 * ([$core xMax] - [$core xMin])} {
-    lappend strips [list [expr {([lindex $key 0] + [lindex $key 1]) / 2}] $spans]
-  }
-}
-utl::info FLW 61 "[llength $strips] macro rows split the core."
-
-# Split a group of clock pins at a macro row or in half
-# A group is cut at any macro row that lies across it, then halved along its
-# longer side while it spans more than split_span and holds enough pins.
-set split_span [um 300.0]
-set split_count 8
+# Find a pin's place
 proc pin_xy {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -123,141 +88,16 @@ proc pin_xy {iterm} {
   }
   return [$inst getLocation]
 }
-proc split_group {members} {
-  global strips split_span split_count
-  set xs {}
-  set ys {}
-  foreach iterm $members {
-    lassign [pin_xy $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  foreach strip $strips {
-    lassign $strip cut spans
-    if {$cut <= $y0 || $cut >= $y1} {
-      continue
-    }
-    set covered 0
-    foreach span $spans {
-      incr covered [expr {max(0, min($x1, [lindex $span 1]) - max($x0, [lindex $span 0]))}]
-    }
-    if {$covered > 0.5 * ($x1 - $x0)} {
-      set below {}
-      set above {}
-      foreach iterm $members y $ys {
-        if {$y < $cut} {
-          lappend below $iterm
-        } else {
-          lappend above $iterm
-        }
-      }
-      return [concat [split_group $below] [split_group $above]]
-    }
-  }
-  if {($x1 - $x0) + ($y1 - $y0) <= $split_span || [llength $members] < $split_count} {
-    return [list $members]
-  }
-  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
-  set sorted {}
-  foreach iterm $members x $xs y $ys {
-    lappend sorted [list [expr {$axis == 0 ? $x : $y}] $iterm]
-  }
-  set sorted [lsort -integer -index 0 $sorted]
-  set half [expr {[llength $sorted] / 2}]
-  set first {}
-  set second {}
-  foreach item [lrange $sorted 0 [expr {$half - 1}]] {
-    lappend first [lindex $item 1]
-  }
-  foreach item [lrange $sorted $half end] {
-    lappend second [lindex $item 1]
-  }
-  return [concat [split_group $first] [split_group $second]]
-}
-
-# Clone clock gates over spread registers
-# A gate whose registers lie on both sides of a macro row, or far apart, gets
-# a copy for each local group, placed at the group's centre with the same
-# enable and test enable. In run route-12e the entry gates of bank A's tiles
-# 3 to 6 each held about 16 registers split by the template row, and their
-# trees ended 1 ns later than the median.
-set clones 0
-set cloned_gates 0
-foreach inst [$block getInsts] {
-  set gated [$inst findITerm GCLK]
-  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
-    continue
-  }
-  set gated_net [$gated getNet]
-  set members {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend members $iterm
-    }
-  }
-  if {[llength $members] == 0} {
-    continue
-  }
-  set groups [split_group $members]
-  if {[llength $groups] < 2} {
-    continue
-  }
-  incr cloned_gates
-  set index 0
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [pin_xy $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    lassign [free_spot [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] x y
-    if {$index == 0} {
-      $inst setLocation [expr {int($x)}] [expr {int($y)}]
-      $inst setPlacementStatus PLACED
-    } else {
-      set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$index"]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial]} {
-          [$clone findITerm [[$iterm getMTerm] getName]] connect $net
-        }
-      }
-      set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
-      $clone_net setSigType CLOCK
-      [$clone findITerm GCLK] connect $clone_net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $clone_net
-      }
-      $clone setLocation [expr {int($x)}] [expr {int($y)}]
-      $clone setPlacementStatus PLACED
-      incr clones
-    }
-    incr index
-  }
-}
-utl::info FLW 62 "Cloned $cloned_gates clock gates into $clones copies."
 
 # Take the sinks off the pad net
-# Each sink is sorted into the core quadrant of its origin. The north and
-# south halves meet at the macro row nearest the core centre, so that no
-# branch below the trunk crosses it. Within a quadrant, clock gates and free
-# registers get separate branches, because a gated register arrives a gate
-# delay and a subtree later than a free one. The gates' own tree is
-# shallower, which gives most of that time back.
-set split_y $center_y
-foreach strip $strips {
-  if {abs([lindex $strip 0] - $center_y) < abs($split_y - $center_y) || $split_y == $center_y} {
-    set split_y [lindex $strip 0]
-  }
-}
-utl::info FLW 63 [format "North and south branches meet at y = %.1f um" [expr {$split_y / double($dbu)}]]
+# Each sink is sorted into the core quadrant of its origin, the same test that
+# the scan stitching uses for its top branches. The north and south halves
+# meet at the macro row nearest the core centre, so that no branch below the
+# trunk crosses it. Within a quadrant, clock gates and free registers get
+# separate branches, because a gated register arrives a gate delay and a
+# subtree later than a free one. The gates' own tree is shallower, which gives
+# most of that time back.
+source [file join [file dirname [info script]] macro_rows.tcl]
 set sinks [dict create]
 foreach iterm [$clk_root getITerms] {
   set inst [$iterm getInst]

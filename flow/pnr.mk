@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/floorplan.tcl flow/pinout.tcl flow/macro
 SCAN_INPUTS := $(PNR_DIR)/floorplan.odb flow/scan_replace.tcl $(PNR_LIBS)
 PDN_INPUTS := $(PNR_DIR)/scan.odb flow/pdn.tcl
 PLACE_INPUTS := $(PNR_DIR)/pdn.odb flow/place.tcl $(PNR_LIBS) $(PNR_SDC) constraints/common.tcl
-STITCH_INPUTS := $(PNR_DIR)/place.odb flow/scan_stitch.tcl
+STITCH_INPUTS := $(PNR_DIR)/place.odb flow/scan_stitch.tcl flow/macro_rows.tcl
 DPLACE_INPUTS := $(PNR_DIR)/stitch.odb flow/detail_place.tcl
 
 # Write a stage's input hash, touching the file only when the hash changes.
@@ -119,7 +119,7 @@ gds: $(PNR_DIR)/final.gds
 REPAIR_MODES ?= func bist tap shift capture
 MODE_SDCS := $(foreach mode,$(REPAIR_MODES),constraints/$(mode).sdc) constraints/common.tcl
 
-CTS_INPUTS := $(PNR_DIR)/dplace.odb flow/cts.tcl $(PNR_LIBS) $(PNR_SDC) constraints/common.tcl
+CTS_INPUTS := $(PNR_DIR)/dplace.odb flow/cts.tcl flow/macro_rows.tcl $(PNR_LIBS) $(PNR_SDC) constraints/common.tcl
 REPAIR_INPUTS := $(PNR_DIR)/cts.odb flow/repair.tcl $(MODE_SDCS)
 GROUTE_INPUTS := $(PNR_DIR)/repair.odb flow/global_route.tcl $(PNR_SDC) constraints/common.tcl
 ROUTE_INPUTS := $(PNR_DIR)/groute.odb flow/route.tcl

@@ -85,8 +85,147 @@ proc clock_source {iterm} {
   return [list [$net getName] $inverted $gate]
 }
 
-# Collect the scan cells
 set core [$block getCoreArea]
+source [file join [file dirname [info script]] macro_rows.tcl]
+
+# Split a group of clock pins at a macro row or in half
+# A group is cut at any macro row that lies across it, then halved along its
+# longer side while it spans more than split_span and holds enough pins.
+set split_span [expr {round(300.0 * $dbu)}]
+set split_count 8
+proc pin_xy {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+  }
+  return [$inst getLocation]
+}
+proc split_group {members} {
+  global strips split_span split_count
+  set xs {}
+  set ys {}
+  foreach iterm $members {
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach strip $strips {
+    lassign $strip cut spans
+    if {$cut <= $y0 || $cut >= $y1} {
+      continue
+    }
+    set covered 0
+    foreach span $spans {
+      incr covered [expr {max(0, min($x1, [lindex $span 1]) - max($x0, [lindex $span 0]))}]
+    }
+    if {$covered > 0.5 * ($x1 - $x0)} {
+      set below {}
+      set above {}
+      foreach iterm $members y $ys {
+        if {$y < $cut} {
+          lappend below $iterm
+        } else {
+          lappend above $iterm
+        }
+      }
+      return [concat [split_group $below] [split_group $above]]
+    }
+  }
+  if {($x1 - $x0) + ($y1 - $y0) <= $split_span || [llength $members] < $split_count} {
+    return [list $members]
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set sorted {}
+  foreach iterm $members x $xs y $ys {
+    lappend sorted [list [expr {$axis == 0 ? $x : $y}] $iterm]
+  }
+  set sorted [lsort -integer -index 0 $sorted]
+  set half [expr {[llength $sorted] / 2}]
+  set first {}
+  set second {}
+  foreach item [lrange $sorted 0 [expr {$half - 1}]] {
+    lappend first [lindex $item 1]
+  }
+  foreach item [lrange $sorted $half end] {
+    lappend second [lindex $item 1]
+  }
+  return [concat [split_group $first] [split_group $second]]
+}
+
+# Clone clock gates over spread registers
+# A gate whose registers lie on both sides of a macro row, or far apart, gets
+# a copy for each local group, placed at the group's centre with the same
+# enable and test enable. In run route-12e the entry gates of bank A's tiles
+# 3 to 6 each held about 16 registers split by the template row, and their
+# trees ended 1 ns later than the median. Cloning comes before the chains are
+# cut, so that each copy counts as a clock branch of its own.
+set clones 0
+set cloned_gates 0
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set gated_net [$gated getNet]
+  set members {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend members $iterm
+    }
+  }
+  if {[llength $members] == 0} {
+    continue
+  }
+  set groups [split_group $members]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr cloned_gates
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [pin_xy $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+    } else {
+      set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$index"]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial]} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+      }
+      set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      $clone setLocation [expr {int($x)}] [expr {int($y)}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    incr index
+  }
+}
+utl::info FLW 46 "Cloned $cloned_gates clock gates into $clones copies."
+
+
+# Collect the scan cells
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set cells {}
@@ -97,7 +236,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lassign [clock_source [$inst findITerm CLK]] root inverted gate
   set quadrant [expr {($x < $center_x ? "W" : "E")}]
-  set quadrant [expr {($y < $center_y ? "S" : "N")}]$quadrant
+  set quadrant [expr {($y < $split_y ? "S" : "N")}]$quadrant
   set clock [[[$inst findITerm CLK] getNet] getName]
   dict set cells $inst [dict create x $x y $y root $root inverted $inverted gate $gate clock $clock quadrant $quadrant]
 }
