@@ -56,7 +56,10 @@ if {$mode in {func bist tap}} {
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -max_buffer_percent 10
 
 # Legalize the new cells
-detailed_placement -max_displacement {300 60}
+# A long-wire buffer can land on an SRAM row, up to 140 um from the nearest
+# row of sites (the next-chamber block with its halos), so the vertical
+# window reaches 200 um.
+detailed_placement -max_displacement {300 200}
 check_placement
 estimate_parasitics -placement
 
