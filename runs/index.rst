@@ -106,6 +106,24 @@ Area is the standard-cell area of the last database.
      - 0
      - 0 (router), 10 (deck, without the ECO)
      - 1.43
+   * - route-13
+     - ``cd69d88``
+     - detailed route, clean checkout (cut off in the ECO)
+     - -1.25 (global routes)
+     - -4.27
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+   * - route-14
+     - ``4baff53``
+     - detailed route (cut off)
+     - -0.72 (global routes)
+     - -7.06
+     - +0.01
+     - 0
+     - not reached
+     - 1.48
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
@@ -130,3 +148,5 @@ Records:
    power_grid
    route_12d
    route_12e
+   route_13
+   clock_gates_12e
