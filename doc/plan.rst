@@ -554,8 +554,20 @@ earlier floorplan with the rows 320 um apart and three 130 um channels left
 bank B too little room north of its row, split both banks across the rows
 and did not route (see the run records). The two rows of the lower block face a 200 um channel,
 where the extrapolator's compare logic sits, so the compare-to-address path
-stays short. The rest of the logic is placed by the timing-driven global
-placer. Signals are routed on Metal2 to Metal5, and Metal1 is used only for
+stays short. The rest of the logic is placed by the routability-driven
+global placer.
+
+The global placer does not keep the banks on their sides unaided: in run
+route-14 about 400 of bank A's registers, in tiles 3 to 6, sat above row A,
+and their clock and broadcast nets crossed the row. Global placement
+therefore fences superlayer B (its alignment buffer, bank B and its
+template store) in the band between the two rows and keeps every other
+cell out of it. The combinational cells, which synthesis leaves without a
+hierarchical name, take the side of most of their neighbours. Arbiter B
+stays outside the fence, beside the pairing unit. The fence is released
+after global placement, so the clock tree and repair place their buffers
+freely. With it, the worst setup slack on the global routes after repair
+went from -0.72 ns (route-14) to -0.36 ns (route-17). Signals are routed on Metal2 to Metal5, and Metal1 is used only for
 pin access.
 
 Power

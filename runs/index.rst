@@ -125,6 +125,24 @@ Area is the standard-cell area of the last database.
      - not reached
      - 1.48
 
+   * - route-16
+     - ``eb481e6`` with a fence on superlayer B and arbiter B (trial)
+     - global route (detailed route running)
+     - -0.81 (global routes)
+     - -59.1
+     - +0.03
+     - 0
+     - not reached
+     - 1.46
+   * - route-17
+     - fence of superlayer B, committed after it
+     - global route
+     - -0.36 (global routes)
+     - -6.04
+     - -0.04
+     - 0
+     - not reached
+     - 1.46
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
 one that did not.
@@ -150,3 +168,4 @@ Records:
    route_12e
    route_13
    clock_gates_12e
+   fence
