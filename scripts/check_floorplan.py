@@ -273,6 +273,22 @@ def wire_layers(wire):
             layers.add(layer.getName())
 
 
+def split_row(block):
+    """Centre of the macro row nearest the core centre, where the north and south branches meet."""
+    core = block.getCoreArea()
+    center_y = (core.yMin() + core.yMax()) // 2
+    rows = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            key = (box.yMin(), box.yMax())
+            rows[key] = rows.get(key, 0) + box.xMax() - box.xMin()
+    centres = [(low + high) // 2 for (low, high), width in rows.items() if width > (core.xMax() - core.xMin()) // 2]
+    if not centres:
+        return center_y
+    return min(centres, key=lambda centre: abs(centre - center_y))
+
+
 def check_chains(block, path):
     problems = []
     chains = []
@@ -303,7 +319,7 @@ def check_chains(block, path):
 
     core = block.getCoreArea()
     center_x = (core.xMin() + core.xMax()) // 2
-    center_y = (core.yMin() + core.yMax()) // 2
+    center_y = split_row(block)
     lockups = 0
     for number, chain in enumerate(chains):
         if number < CHAIN_COUNT and (chain["scan_in"], chain["scan_out"]) != (SCAN_INS[number], SCAN_OUTS[number]):
