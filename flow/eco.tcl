@@ -6,33 +6,41 @@ read_db $::env(PNR_DIR)/route.odb
 # The SRAMs are characterised at -55 C for the fast corner, the cells and pads at -40 C.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
-define_corners slow fast
 foreach {corner cell_view pad_view sram_view} {
   slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C
   fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
 } {
-  read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/$cell_view.lib
-  read_liberty -corner $corner $kit/sg13g2_io/lib/$pad_view.lib
+  set views($corner) [list $::env(PLATFORM_DIR)/lib/$cell_view.lib $kit/sg13g2_io/lib/$pad_view.lib]
   foreach sram $srams {
-    read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+    lappend views($corner) $kit/sg13g2_sram/lib/${sram}_$sram_view.lib
+  }
+  foreach view $views($corner) {
+    read_liberty $view
   }
 }
+
+# Read each mode's constraints into a mode of its own
+# Read into one mode, the files would pile up their case analysis and
+# exceptions, and shift and capture would lose their own clocks.
 set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set modes {func bist tap shift capture}
+foreach mode $modes {
+  read_sdc -mode $mode constraints/$mode.sdc
+}
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # Extract a saved database and annotate both corners
 # Extraction runs in a session of its own, because extract_parasitics
 # rewrites the router's wires, and the router then stops on the
-# non-orthogonal segments that it leaves (DRT-1010).
+# non-orthogonal segments that it leaves (DRT-1010). A second read under
+# the same name replaces the parasitics of every scene that uses it.
 set ::extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract_both {db} {
   set spef [file rootname $db].spef
   exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -exit -threads [thread_count] \
     $::extract_script >@ stdout 2>@ stderr
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_spef -name slow $spef
+  read_spef -name fast $spef
 }
 
 # Read the parasitics
@@ -40,18 +48,49 @@ proc extract_both {db} {
 # router's own extraction otherwise.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 if {$spef_dir ne "" && [file exists $spef_dir/slow_1p08V_125C.spef] && [file exists $spef_dir/fast_1p32V_m40C.spef]} {
-  read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-  read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+  read_spef -name slow $spef_dir/slow_1p08V_125C.spef
+  read_spef -name fast $spef_dir/fast_1p32V_m40C.spef
   puts "eco: parasitics from $spef_dir"
 } else {
   extract_both $::env(PNR_DIR)/route.odb
   puts "eco: parasitics extracted from the routed database"
 }
 
-puts "eco: before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# Time every mode at both corners
+# The output pads' board load (set_load) is not applied in a session with
+# modes in this OpenROAD build, so paths to trk_out and tdo are reported
+# up to 7 ns early here. Sign-off times them with the load.
+foreach mode $modes {
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $views($corner) -spef $corner
+  }
+}
+
+# Set the layer RC after the scenes
+# The RC is kept for each scene, and the resizer aborts when it estimates
+# a changed net for a scene that was defined after the RC was set.
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Report every mode at both corners
+# A scene without a single timed path means that its mode did not load,
+# so the stage stops there.
+proc report_modes {stage} {
+  foreach mode $::modes {
+    foreach corner {slow fast} {
+      set scene [sta::find_scene ${mode}_$corner]
+      set setup [sta::worst_slack_scene $scene max]
+      set hold [sta::worst_slack_scene $scene min]
+      if {$setup >= $::sta::float_inf || $hold >= $::sta::float_inf} {
+        error "eco: mode $mode has no timed path at the $corner corner"
+      }
+      puts [format "eco: %-6s %-7s %-4s setup %8s tns %9s   hold %8s tns %8s" $stage $mode $corner \
+        [sta::format_time $setup 3] [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 2] \
+        [sta::format_time $hold 3] [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 2]]
+    }
+  }
+}
+
+report_modes before
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
@@ -68,7 +107,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  # Repair on the extracted wires
+  # Repair on the extracted wires in all modes at once
+  # The resizer sees every scene, so a hold buffer for shift or capture is
+  # kept off paths that are short of setup in func, bist or tap.
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2 0.6
   set_global_routing_layer_adjustment Metal3 0.3
@@ -83,7 +124,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   }
 
   # Legalize the new and resized cells alone
-  # Unchanged cells are locked around the placer, so only the patch moves.
+  # Unchanged cells are locked around the placer, so only the patch moves. A
+  # buffer can land on an SRAM row, so the vertical window is as wide as in
+  # the repair stage.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -93,7 +136,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement {300 200}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -175,8 +218,5 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   write_db $::env(PNR_DIR)/eco.odb
 
   extract_both $::env(PNR_DIR)/eco.odb
-  puts "eco: after"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  report_modes after
 }

@@ -123,7 +123,7 @@ CTS_INPUTS := $(PNR_DIR)/dplace.odb flow/cts.tcl flow/macro_rows.tcl $(PNR_LIBS)
 REPAIR_INPUTS := $(PNR_DIR)/cts.odb flow/repair.tcl $(MODE_SDCS)
 GROUTE_INPUTS := $(PNR_DIR)/repair.odb flow/global_route.tcl $(PNR_SDC) constraints/common.tcl
 ROUTE_INPUTS := $(PNR_DIR)/groute.odb flow/route.tcl
-ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/extract.tcl $(PNR_SDC) constraints/common.tcl
+ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/extract.tcl $(MODE_SDCS)
 FINISH_INPUTS := $(PNR_DIR)/eco.odb flow/finish.tcl
 GDS_INPUTS := $(PNR_DIR)/final_stream.gds flow/seal_fill.sh
 
