@@ -125,6 +125,15 @@ Area is the standard-cell area of the last database.
      - not reached
      - 1.48
 
+   * - route-15
+     - ``4baff53``, clean checkout
+     - sign-off after the ECO, every mode and corner
+     - -1.37 (sign-off)
+     - -189
+     - -0.12 (shift, ``hit_b[0]``)
+     - 0
+     - 0 (router)
+     - 1.48
    * - route-16
      - ``eb481e6`` with a fence on superlayer B and arbiter B (trial)
      - global route (detailed route running)
@@ -167,5 +176,6 @@ Records:
    route_12d
    route_12e
    route_13
+   route_15
    clock_gates_12e
    fence

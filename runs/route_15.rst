@@ -47,6 +47,9 @@ Stages
    * - finish
      - 41
      -
+   * - fill, seal ring and GDS
+     - 2,458
+     -
 
 Setup on extracted wires before the ECO read -0.99 ns against -3.81 ns in
 route-12e, which is the gain of the gate cloning, the split at the template
@@ -54,6 +57,80 @@ row and the slew limit. The ECO's repair is the single-mode script of
 commit ``d942f82``. It fixed hold, but the reroute of 309 nets around its
 48 buffers and 148 resized cells left more endpoints failing setup than
 before.
+
+Sign-off
+--------
+
+``signoff run signoff/sandpiper.toml -j 8`` ran every check in every mode
+and corner on the final database. The checks and their results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, size, structure, bench, placement, equiv, crossings,
+       coverage, grid, parasitics, corners, exceptions, constrained, power,
+       sdc, macros, gatesim, ir
+   * - fail only on a stale pending row
+     - antenna, clocks, routing: nothing fails under the rows of route-12e,
+       which are now removed
+   * - open
+     - slack, electrical
+   * - not applicable
+     - rebuilt, frozen (no ECO configuration)
+
+The misses, as the command prints them:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -1.3744 ns (at least 0), u_core.u_bank_a.tpl_expected[25]$_DFF_PN0_/Q
+        to u_core.u_bank_a.g_tile[4].u_tile.u_cell.stage1_ok[1]$_DFF_PN0_/D; 732 of 12248 endpoints miss, by 189.1 ns in all
+   fail hold/shift/slow_1p08V_125C: -0.11847 ns (at least 0), hit_b[0]
+        to u_core.u_bank_b.g_tile[7].u_tile.g_wire[0].g_layer[1].stored_origin[3]$_DFF_PN0_/SCD
+   fail hold/shift/fast_1p32V_m40C: -0.004267 ns (at least 0), u_core.u_tap.bist_control[0]$_DFFE_PN0P_/Q
+        to u_core.u_mbist.u_sync_own.stage_1$_DFF_P_/D
+   fail slew/func/slow_1p08V_125C: 32 pins over; worst u_core.u_templates_a.u_sram1.u_macro/A_DIN[8] 1.308 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 15 pins over; worst u_pad_tdo/pad 1.017e+04 fF (at most 1e+04), fanout16020/X 389.5 fF (at most 300)
+
+Bist and tap read as func, and capture as shift. The setup miss is the
+broadcast pattern of route-12e at half its size: a bank-wide template
+register fans out to every tile, and tile 4 is among those that straddled
+bank A's template row in this placement. The shift and capture hold miss on
+``hit_b[0]`` is the board input that doubles as scan input 4, whose first
+cell sits in bank B. The ECO of this run did not time shift or capture.
+
+The project's checks
+--------------------
+
+The project's checks ran on a copy of the final database while the sign-off
+run went on, with the same scripts that ``make signoff`` calls after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock insertion and skew, slow
+     - fails: registers 2.58 to 3.30 ns, skew 0.716 ns against 0.6 ns; ``tck`` 2.65 to 2.98 ns
+   * - clock insertion and skew, typical and fast
+     - pass: skew 0.469 ns and 0.332 ns
+   * - port registers
+     - 77 registers, the worst 0.263 ns before the ``clk`` mean at the slow corner
+   * - scan shift, every chain on the routed netlist
+     - pass (45 s)
+   * - BIST of all ten SRAMs with the TAP readout
+     - pass, IDCODE 15A4D0FF (233 s)
+   * - hold-buffer area
+     - pass, 0.11% of cell area
+   * - static IR drop at 1.25 times the higher power
+     - pass: VDD 16.0 mV, VSS 22.4 mV against 24 mV, func binding (297.0 mW against 91.3 mW in shift)
+
+Against route-12e on extracted wires the slow-corner clock went from 4.07 ns
+of insertion and 1.49 ns of skew to 3.30 ns and 0.716 ns. The SRAM clock
+pins arrive 0.7 to 0.9 ns before the register mean at the slow corner, more
+than the 0.3 ns that the plan asks for.
 
 The ECO in every mode
 ---------------------

@@ -10,20 +10,18 @@ that completed it. The chip is built in IHP SG13G2 at 120 MHz as one flat
 block, `sandpiper`, with its pad ring (92 pads), ten SRAM macros, full scan in
 eight chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout, run route-12e](runs/layout.png)
+![Routed layout, run route-15](runs/layout.png)
 
-The design is **not signed off**. The first full run (route-12d) went from
-the netlist to a filled and sealed GDS and through `signoff run` in all five
-modes and three corners: 22 checks pass, and routing, antenna, DRC, LVS,
-slack, clocks, electrical and record fail. Its routing failures came from
-the power grid's via stacks, which run route-12e replaced. That run routes
-with no violation, passes through the ECO, fill, seal ring and GDS, and
-passes the project's scan shift, gate-level BIST, four-state, hold-buffer
-and IR-drop checks on its final database; its clock tree fails insertion
-and skew on extracted wires. Its sign-off run fails the same eight checks
-as route-12d, with much smaller misses: no router marker, one DRC rule
-(Metal2 coverage over the logic), one LVS short at a supply pad, and setup
-at -2.66 ns. The RTL is frozen at commit `9e58f63`.
+The design is **not signed off**. Run route-15 built everything from a
+clean checkout of commit `4baff53` with `make signoff`: synthesis, routing
+with no violation and no antenna, the ECO, fill, seal ring, GDS, the
+hand-off views and `signoff run` in all five modes and three corners,
+followed by the project's own checks. The sign-off verdict and each miss
+are in [runs/route_15.rst](runs/route_15.rst). Setup in func, bist and tap
+still fails at the slow corner (-1.37 ns), as do hold in shift and capture
+(-0.12 ns), pin slew and capacitance, and the clock skew at the slow corner
+(0.716 ns against 0.6 ns). Routing, antennas, clocks, the grid and IR drop
+pass. The RTL is frozen at commit `9e58f63`.
 
 ## Targets and results
 
@@ -31,21 +29,21 @@ Each row names the run that its figure comes from. Runs are listed in [runs/inde
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -2.66 ns, 1,365 endpoints, after the ECO (-3.58 ns on route-12d without one) | route-12e |
-| Shift and capture, slow corner | 40 ns, setup closed | closed (+0.89 ns on route-12d) | route-12e |
-| Hold, slow and fast corners | closed in every mode | func, bist, tap: -0.07 ns on `hit_b` at the slow corner, closed at the fast corner; shift and capture: -0.42 ns slow, -0.14 ns fast (the ECO repairs func only) | route-12e |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -1.37 ns, 732 endpoints, TNS -189 ns, after the ECO (-2.66 ns in route-12e) | route-15 |
+| Shift and capture, slow corner | 40 ns, setup closed | closed | route-15 |
+| Hold, slow and fast corners | closed in every mode | func, bist, tap: closed; shift and capture: -0.12 ns slow (`hit_b[0]` into chain 4), -0.004 ns fast | route-15 |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
 | Instances | about 32,000 (estimate) | 68,901 logic cells, 8,988 flops; 91,468 placed | synthesis at CELLS_PER_SL = 12 |
 | Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 54.6% once placed | route-12e |
 | Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-12d |
-| Scan chains | 8, lengths within 1% | 8 chains of 1,123 to 1,124 cells, 1,412 lockup latches | route-12e |
-| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-12e |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 4.07 ns and 1.49 ns on extracted wires (fails; 3.15 and 0.566 ns estimated after the tree) | route-12e |
-| Hold buffers | under 8% of cell area | 0.18% on the final database | route-12e |
-| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-12e |
-| Static IR drop | 2% per rail at 1.25 times the higher power | VDD 12.8 mV, VSS 15.0 mV against 24 mV at 1.25 times 288.7 mW (vectorless); sign-off 5.1 mV at the workload's 68.6 mW (route-12d) | route-12e |
-| Detailed routing | no violation | none (route-12e); 5,181 with the old grid (route-12d) | route-12e |
+| Scan chains | 8, lengths within 1% | 8 chains of 1,123 to 1,124 cells, 1,600 lockup latches | route-15 |
+| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-15 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow: 2.58 to 3.30 ns, skew 0.716 ns (fails); typical 0.469 ns, fast 0.332 ns; extracted wires | route-15 |
+| Hold buffers | under 8% of cell area | 0.11% on the final database | route-15 |
+| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-15 |
+| Static IR drop | 2% per rail at 1.25 times the higher power | VDD 16.0 mV, VSS 22.4 mV against 24 mV at 1.25 times 297.0 mW (func, vectorless; shift 91.3 mW); sign-off `ir` passes | route-15 |
+| Detailed routing | no violation | none, and no antenna after the ECO; sign-off routing check passes | route-15 |
 | DRC and LVS | clean with seal ring and fill | DRC: only Metal2 coverage in 10 windows of 800 um (M2Fil.h); LVS: one short at the west VSS pad's stub | route-12e |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
@@ -68,30 +66,26 @@ inputs.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Setup in func, bist and tap. The ECO on the routed database of
-  route-12e took the extracted WNS from -3.81 ns to -1.96 ns. The first
-  stage of the match cells and the pairing unit's group score bind; a
-  bank-wide register (`layer_skip`) fans out to every tile.
-- The clock tree on extracted wires: 4.07 ns of insertion and 1.49 ns of
-  skew at the slow corner in route-12e. The tree is built on Metal4 and
-  Metal5 estimates while its leaves run on Metal2 and Metal3, and the
-  hit-store entry gates of bank A arrive last.
-- Hold on board inputs at the slow corner (-0.07 ns on `hit_b` after the
-  ECO), recovery from the reset synchroniser (-0.67 ns).
-- Antenna: 52 nets after the ECO's reroute; the route and ECO stages now
-  repeat repair and routing.
-- A west VSS pad's TopMetal2 stub crosses the pad's IOVSS and IOVDD strips
-  (two shorts in the routing check, one in LVS).
-- Clock slew on gated leaf nets (591 ps at the typical corner against
-  150 ps), and the tck tree's root, which drives 16 loads against 8.
-- The 74 signal ports sit on the bond pads' TopMetal2, above the Metal5
-  limit that the routing check applies to ports.
-- Metal density after routing: the kit's metal fill left Metal2 at 33.5%
-  of the die against 35%. With the own fill of `flow/seal_fill.sh` the die
-  reads 36.0%, but 800 um windows over the logic stay at 20% to 24%
-  against 25%.
-- One tie cell drove 849 SRAM mask pins; `flow/place.tcl` now splits the
-  tie cells before placement (from the next run on).
+- Setup in func, bist and tap: -1.37 ns at sign-off in route-15, from the
+  template broadcast registers into the first stage of bank A's tiles.
+  Extracted setup before the ECO read -0.99 ns (route-12e: -3.81 ns), and
+  the ECO's reroute of 309 nets made TNS worse. The fence that keeps bank A
+  below its template row (commit `a143de1`) took global-route setup after
+  repair from -0.72 ns to -0.36 ns, but it has not been through detailed
+  routing and sign-off.
+- Hold in shift and capture: -0.12 ns from `hit_b[0]` into the first cell
+  of chain 4, and -0.004 ns at the fast corner into the BIST request
+  synchroniser. The ECO of route-15 repaired func only; the ECO now repairs
+  every mode (commit `4d2daec`), not yet run to its end.
+- Clock skew at the slow corner: 0.716 ns against 0.6 ns, with every
+  register within the 3.5 ns insertion limit (route-12e: 4.07 ns and
+  1.49 ns).
+- Pin slew and capacitance: the template SRAMs' data and BIST inputs, a
+  few repair buffers, and the `tdo` pad, whose board load of 10 pF plus
+  the bond pad exceeds the 10 pF at which the tables of every tri-state
+  pad in the kit end.
+- Metal density and the remaining DRC and LVS items, as the sign-off of
+  route-15 reports them.
 - A later, better segment does not cancel an earlier, worse one that shares a
   wire (the design review's open item S4).
 
