@@ -62,7 +62,12 @@ Sign-off
 --------
 
 ``signoff run signoff/sandpiper.toml -j 8`` ran every check in every mode
-and corner on the final database. The checks and their results:
+and corner on the final database in 67 minutes. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sandpiper (not signed off): 22 passed; failed: routing, antenna, lvs, clocks, record;
+   open: drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -71,15 +76,26 @@ and corner on the final database. The checks and their results:
      - Checks
    * - pass
      - lock, design, size, structure, bench, placement, equiv, crossings,
-       coverage, grid, parasitics, corners, exceptions, constrained, power,
-       sdc, macros, gatesim, ir
+       coverage, mutants, rtl, grid, parasitics, corners, exceptions,
+       constrained, power, sdc, macros, gatesim, ir, goals
    * - fail only on a stale pending row
-     - antenna, clocks, routing: nothing fails under the rows of route-12e,
-       which are now removed
+     - routing, antenna, lvs, clocks: nothing fails under the rows of
+       route-12e, which are now removed
+   * - fail on the recorded figures
+     - record: setup, hold, cell area, power and endpoint count differ from
+       route-12e's figures in ``runs/signoff.csv``, which now holds
+       route-15's
    * - open
-     - slack, electrical
+     - slack, electrical, drc (M2Fil.h in 4 windows of 800 um, against 10
+       in route-12e)
    * - not applicable
-     - rebuilt, frozen (no ECO configuration)
+     - rebuilt, frozen, levels, faults
+
+With the stale rows removed and the figures recorded, the same database
+reads open, not failed: every remaining miss stands in ``signoff/pending``.
+The DRC check also reports 1,009 markers of the kit's recommended rule
+Pad.fR (metal exit length at a pad) where each bond pad meets its I/O cell,
+and does not count them, since both cells are black boxes there.
 
 The misses, as the command prints them:
 

@@ -19,9 +19,10 @@ hand-off views and `signoff run` in all five modes and three corners,
 followed by the project's own checks. The sign-off verdict and each miss
 are in [runs/route_15.rst](runs/route_15.rst). Setup in func, bist and tap
 still fails at the slow corner (-1.37 ns), as do hold in shift and capture
-(-0.12 ns), pin slew and capacitance, and the clock skew at the slow corner
-(0.716 ns against 0.6 ns). Routing, antennas, clocks, the grid and IR drop
-pass. The RTL is frozen at commit `9e58f63`.
+(-0.12 ns), pin slew and capacitance, Metal2 coverage in four 800 um
+windows (M2Fil.h), and the project's clock skew check at the slow corner
+(0.716 ns against 0.6 ns). LVS, routing, antennas, the sign-off clock
+check, the grid and IR drop pass. The RTL is frozen at commit `9e58f63`.
 
 ## Targets and results
 
@@ -44,7 +45,7 @@ Each row names the run that its figure comes from. Runs are listed in [runs/inde
 | BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-15 |
 | Static IR drop | 2% per rail at 1.25 times the higher power | VDD 16.0 mV, VSS 22.4 mV against 24 mV at 1.25 times 297.0 mW (func, vectorless; shift 91.3 mW); sign-off `ir` passes | route-15 |
 | Detailed routing | no violation | none, and no antenna after the ECO; sign-off routing check passes | route-15 |
-| DRC and LVS | clean with seal ring and fill | DRC: only Metal2 coverage in 10 windows of 800 um (M2Fil.h); LVS: one short at the west VSS pad's stub | route-12e |
+| DRC and LVS | clean with seal ring and fill | DRC: only Metal2 coverage in 4 windows of 800 um (M2Fil.h); LVS: clean | route-15 |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
 set the number of match cells per superlayer to 12, the lowest allowed, and
@@ -84,8 +85,8 @@ Open items, each with its figure in `signoff/pending`:
   few repair buffers, and the `tdo` pad, whose board load of 10 pF plus
   the bond pad exceeds the 10 pF at which the tables of every tri-state
   pad in the kit end.
-- Metal density and the remaining DRC and LVS items, as the sign-off of
-  route-15 reports them.
+- Metal2 coverage: four 800 um windows over the logic under 25% (M2Fil.h),
+  the only DRC rule that fails.
 - A later, better segment does not cancel an earlier, worse one that shares a
   wire (the design review's open item S4).
 
