@@ -78,5 +78,9 @@ The fence of route-17 is the one committed.
 What was not checked
 --------------------
 
-Route-16 went on to detailed routing. Route-17 stopped at global routing.
-Neither has been through the ECO, fill or sign-off.
+Both runs were stopped in detailed routing to leave the cores to the
+sign-off run of route-15: route-16 with 10,338 violations after its third
+pass (7,483 in route-15), route-17 with 507 after its fourth (115 in
+route-15). Neither has been through the ECO, fill or sign-off, so the
+fence's effect on extracted timing, and whether its denser lower band
+routes as cleanly, is not known.

@@ -136,7 +136,7 @@ Area is the standard-cell area of the last database.
      - 1.48
    * - route-16
      - ``eb481e6`` with a fence on superlayer B and arbiter B (trial)
-     - global route (detailed route running)
+     - global route (detailed route stopped)
      - -0.81 (global routes)
      - -59.1
      - +0.03
@@ -145,7 +145,7 @@ Area is the standard-cell area of the last database.
      - 1.46
    * - route-17
      - fence of superlayer B, committed after it
-     - global route
+     - global route (detailed route stopped)
      - -0.36 (global routes)
      - -6.04
      - -0.04
