@@ -143,6 +143,10 @@ run went on, with the same scripts that ``make signoff`` calls after it:
    * - static IR drop at 1.25 times the higher power
      - pass: VDD 16.0 mV, VSS 22.4 mV against 24 mV, func binding (297.0 mW against 91.3 mW in shift)
 
+``make signoff`` then ran the same checks on the final database itself,
+with the same results, and the four-state simulation, which passed. It
+exited with an error because the clock check failed at the slow corner.
+
 Against route-12e on extracted wires the slow-corner clock went from 4.07 ns
 of insertion and 1.49 ns of skew to 3.30 ns and 0.716 ns. The SRAM clock
 pins arrive 0.7 to 0.9 ns before the register mean at the slow corner, more
