@@ -41,15 +41,21 @@ module match_bank #(
   // scan of hit crossing h runs in crossing h + 2.
   localparam logic [4:0] EXPIRE_OFFSET = 5'(-(sandpiper_pkg::KEEP_CROSSINGS + 4 + 2));
 
+  // Each group of three adjacent tiles compares against its own copy of the row
+  localparam int GROUP_TILES = 3;
+  localparam int GROUPS = (CELLS_PER_SL + GROUP_TILES - 1) / GROUP_TILES;
+
   logic         template_clk;
   logic         late_clk;
   logic [71:0]  expected_in;
   logic [3:0]   position_bit_in;
   logic [2:0]   layer_skip_in;
-  logic [71:0]  tpl_expected;
-  logic [11:0]  tpl_select;
-  logic [3:0]   tpl_new_select;
-  logic [2:0]   layer_skip;
+  logic [15:0]  select_in;
+  logic [GROUPS-1:0][71:0] group_expected;
+  logic [GROUPS-1:0][15:0] group_select;
+  logic [GROUPS-1:0][2:0]  group_skip;
+  logic [GROUPS-1:0][11:0] group_tpl_select;
+  logic [GROUPS-1:0][3:0]  group_new_select;
   logic [15:0]  slope;
   logic [3:0]   position_bit;
   logic [15:0]  select;
@@ -88,6 +94,9 @@ module match_bank #(
       assign expected_in[6*(3*t + j) +: 6] = layer_skip_in[j] ? tpl_data[32*t + 7*(j + 1) +: 6] : tpl_data[32*t + 7*j +: 6];
     end
     assign position_bit_in[t] = tpl_data[32*t + 7*store_layer];
+    for (genvar l = 0; l < 4; l++) begin : g_select_in
+      assign select_in[4*t + l] = tpl_data[32*t + 7*l + 6];
+    end
   end
 
   // Hold the fetched row for the three slots of its scan
@@ -100,29 +109,42 @@ module match_bank #(
 
   always_ff @(posedge template_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tpl_expected <= '0;
       position_bit <= '0;
-      layer_skip <= '0;
       slope <= '0;
       select <= '0;
     end else begin
-      tpl_expected <= expected_in;
       position_bit <= position_bit_in;
-      layer_skip <= layer_skip_in;
+      select <= select_in;
       for (int t = 0; t < 4; t++) begin
         slope[4*t +: 4] <= tpl_data[32*t + 28 +: 4];
-        for (int l = 0; l < 4; l++) begin
-          select[4*t + l] <= tpl_data[32*t + 7*l + 6];
-        end
       end
     end
   end
 
-  // Split the select bits into the new hit's layer and the compared layers
-  for (genvar t = 0; t < 4; t++) begin : g_select
-    assign tpl_new_select[t] = select[4*t + new_layer];
-    for (genvar j = 0; j < 3; j++) begin : g_layer
-      assign tpl_select[3*t + j] = layer_skip[j] ? select[4*t + j + 1] : select[4*t + j];
+  // Load every group's copy of the compared fields on the same enable
+  // A single bank-wide register reached all twelve tiles across the core in
+  // the cycle of the compare. The keep attribute stops synthesis from merging
+  // the equal copies back into one.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    (* keep *)
+    always_ff @(posedge template_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_expected[g] <= '0;
+        group_select[g] <= '0;
+        group_skip[g] <= '0;
+      end else begin
+        group_expected[g] <= expected_in;
+        group_select[g] <= select_in;
+        group_skip[g] <= layer_skip_in;
+      end
+    end
+
+    // Split the select bits into the new hit's layer and the compared layers
+    for (genvar t = 0; t < 4; t++) begin : g_select
+      assign group_new_select[g][t] = group_select[g][4*t + new_layer];
+      for (genvar j = 0; j < 3; j++) begin : g_layer
+        assign group_tpl_select[g][3*t + j] = group_skip[g][j] ? group_select[g][4*t + j + 1] : group_select[g][4*t + j];
+      end
     end
   end
 
@@ -223,10 +245,10 @@ module match_bank #(
       .first_valid      (first_valid),
       .first_origin     (first_origin),
       .first_drift      (first_drift),
-      .tpl_expected     (tpl_expected),
-      .tpl_select       (tpl_select),
-      .tpl_new_select   (tpl_new_select),
-      .layer_skip       (layer_skip),
+      .tpl_expected     (group_expected[i / GROUP_TILES]),
+      .tpl_select       (group_tpl_select[i / GROUP_TILES]),
+      .tpl_new_select   (group_new_select[i / GROUP_TILES]),
+      .layer_skip       (group_skip[i / GROUP_TILES]),
       .new_valid        (new_valid),
       .new_wire         (new_wire),
       .new_origin       (new_origin),
