@@ -115,9 +115,17 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   set_global_routing_layer_adjustment Metal3 0.3
   set_global_routing_layer_adjustment Metal4-Metal5 0.1
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # Resize before buffering
+  # A resized cell keeps its place and most of its wires, while each new
+  # buffer splits a routed net. Buffers come in only for what sizing leaves.
   if {$setup_slack < 0.0} {
-    repair_timing -setup -setup_margin 0.05
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    report_worst_slack -max
+    if {[sta::worst_slack_cmd max] < 0.0} {
+      repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
+    }
   }
   if {$hold_slack < 0.0} {
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
