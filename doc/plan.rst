@@ -69,8 +69,10 @@ Units
    * - ``match_bank``
      - 2
      - 12 tiles in a row along the template SRAM pins. The template row is
-       registered at the SRAM and again inside the bank before it is
-       broadcast to the tiles.
+       registered at the SRAM and again inside the bank, in one copy for
+       each group of three adjacent tiles, so that every compare starts
+       from a register beside its tiles. The copies load on the same
+       enable in the same cycle and add no latency.
    * - ``match_tile``
      - 2 x 12
      - The hit store slice of three wire groups (4 layers, 3 wires, and the
