@@ -90,7 +90,7 @@ puts "groute: before repair"
 report_worst_slack -max
 report_tns
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
