@@ -16,9 +16,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2}]
 
 # SRAM port select
-# A_BIST_EN has no timing arc in the SRAM Liberty, and mbist switches it during TAP access.
-# Bound it to one core period so that it settles inside the quiet cycle kept around a switch.
-set_max_delay 8.333 -to [get_pins -hierarchical *u_macro/A_BIST_EN]
+# A_BIST_EN has neither an arc nor a check in the SRAM Liberty, so no path ends
+# on it and a bound there would match no endpoint. mbist switches it from a clk
+# register only in the quiet cycle kept around a switch, with A_MEN and
+# A_BIST_MEN low, which the wrapper's assertion checks in every bench run.
 
 # TAP port
 set_input_delay -clock tck -max 20.0 [get_ports {tms tdi}]
