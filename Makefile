@@ -30,15 +30,37 @@ bench:
 ci:
 	scripts/ci.sh
 
-# Whole sign-off: the command, then the project's own checks on the final database
+# Pinout table from the pad table and the placed pad ring
+# DOC_RUN names the run that made the database, for the table's first line.
+.PHONY: pinout-table chain-table
+PINOUT_DB ?= $(PNR_DIR)/floorplan.odb
+pinout-table:
+	scripts/pinout_table.py --odb $(PINOUT_DB) --run "$(DOC_RUN)" --out doc/pinout.rst
+
+# Scan chain summary and cell order from the chains file and the final database
+CHAIN_DB ?= $(PNR_DIR)/final.odb
+CHAIN_FILE ?= $(PNR_DIR)/chains.txt
+chain-table:
+	scripts/chain_table.py --chains $(CHAIN_FILE) --odb $(CHAIN_DB) --run "$(DOC_RUN)" \
+	  --summary doc/chains.rst --order doc/chain_order.csv
+
+# Whole sign-off: the view readback, the command, then the project's own checks on the final database
 signoff: views
 	@failed=0; \
+	$(MAKE) -s read-views || { echo "signoff: read-views failed"; failed=1; }; \
 	signoff run signoff/sandpiper.toml -j $(THREADS) || failed=1; \
 	for check in clock-report scan-shift gate-bist hold-area ir-drop; do \
 	  $(MAKE) -s $$check CLOCK_DB=$(PNR_DIR)/final.odb || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
 	scripts/fourstate.sh || failed=1; \
 	test $$failed -eq 0
+
+# Layout picture of a database
+LAYOUT_DB ?= $(PNR_DIR)/final.odb
+LAYOUT_PNG ?= runs/layout.png
+.PHONY: layout-png
+layout-png:
+	OPENROAD=$(OPENROAD) scripts/layout_png.sh $(LAYOUT_DB) $(LAYOUT_PNG)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/ci

@@ -22,7 +22,7 @@ export PLATFORM_DIR PNR_DIR PNR_NETLIST PNR_SDC TECH_LEF SC_LEF IO_LEF BONDPAD_L
 OPENROAD ?= openroad
 PNR_RUN = $(OPENROAD) -no_init -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn place stitch dplace check-floorplan FORCE
+.PHONY: floorplan scan pdn place stitch dplace check-floorplan check-floorplan-placed FORCE
 
 floorplan: $(PNR_DIR)/floorplan.odb
 scan: $(PNR_DIR)/scan.odb
@@ -90,6 +90,10 @@ $(PNR_DIR)/dplace.odb: $(PNR_DIR)/dplace.hash
 	$(call run_stage,dplace,detail_place.tcl)
 
 check-floorplan: $(PNR_DIR)/dplace.odb
+	python3 scripts/check_floorplan.py --odb $< --start $(PNR_DIR)/floorplan.odb --chains $(PNR_DIR)/chains.txt --flow flow
+
+# The same check on the globally placed and stitched database, where CI stops
+check-floorplan-placed: $(PNR_DIR)/stitch.odb
 	python3 scripts/check_floorplan.py --odb $< --start $(PNR_DIR)/floorplan.odb --chains $(PNR_DIR)/chains.txt --flow flow
 
 # Placed timing in the mode given by PNR_SDC, at the slow corner
@@ -206,17 +210,25 @@ hold-area: $(CHECK_DB)
 ir-drop: $(CHECK_DB)
 	OPENROAD=$(OPENROAD) IR_DROP_DB=$< IR_DROP_DIR=$(PNR_DIR)/ir_drop scripts/ir_drop.sh
 
-# Hand-off views: netlist, DEF and GDS from the last stages, with the
-# abstract, a timing model and parasitics for each corner and the SDC of
-# each mode
+# Hand-off views
+# Each corner has a session of its own. The SDCs go into constraints/ of the
+# views folder, because each one sources constraints/common.tcl by that path.
 VIEW_DIR ?= $(PNR_DIR)/views
-.PHONY: views
+VIEW_CORNERS ?= slow typ fast
+.PHONY: views read-views
 views: $(PNR_DIR)/final.gds
-	@mkdir -p $(VIEW_DIR)
-	@for corner in slow typ fast; do \
+	@mkdir -p $(VIEW_DIR)/constraints
+	@for corner in $(VIEW_CORNERS); do \
+	  start=$$(date +%s); \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl \
-	    > $(VIEW_DIR)/views_$$corner.out 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.out; exit 1; }; \
-	  echo "views: $$corner written"; \
+	    > $(VIEW_DIR)/views_$$corner.out 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.out; echo "views: $$corner failed"; exit 1; }; \
+	  grep '^views:' $(VIEW_DIR)/views_$$corner.out; \
+	  echo "views: $$corner finished in $$(( $$(date +%s) - start )) s"; \
 	done
-	cp $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(VIEW_DIR)/
-	cp constraints/*.sdc constraints/common.tcl $(VIEW_DIR)/
+	cp $(PNR_DIR)/final.gds $(VIEW_DIR)/sandpiper.gds
+	cp $(PNR_DIR)/final.def $(VIEW_DIR)/sandpiper.def
+	cp constraints/*.sdc constraints/common.tcl $(VIEW_DIR)/constraints/
+
+# Read every view back with the tool that takes it
+read-views:
+	OPENROAD=$(OPENROAD) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(REPAIR_MODES)" scripts/read_views.sh $(VIEW_DIR)

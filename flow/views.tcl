@@ -2,6 +2,14 @@
 
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
+set started [clock seconds]
+proc step_done {what} {
+  global corner started
+  set now [clock seconds]
+  puts "views: $corner $what in [expr {$now - $started}] s"
+  set started $now
+}
+
 read_db $::env(PNR_DIR)/final.odb
 
 # Load the corner's views
@@ -20,20 +28,30 @@ foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+step_done "database and libraries read"
 
 # Extract the wires
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/sandpiper_$corner.spef
 read_spef $out/sandpiper_$corner.spef
+step_done "SPEF written"
 
 # Write the timing model
 # Each corner runs in a session of its own, so that no view carries another
 # corner's delays.
 write_timing_model -library_name sandpiper_$corner $out/sandpiper_$corner.lib
+step_done "Liberty written"
 
-# Write the abstract once
+# Write the abstract and the netlists once
+# Fill cells carry no signal and no device, so both netlists leave them out,
+# as the finish stage does.
 if {$corner eq "typ"} {
   write_abstract_lef $out/sandpiper.lef
+  step_done "LEF written"
+  set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  write_verilog -remove_cells $fill_masters $out/sandpiper.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_masters $out/sandpiper_power.v
+  step_done "netlists written"
 }
 utl::info FLW 95 "Wrote the $corner views into $out"
