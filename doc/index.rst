@@ -13,4 +13,6 @@ crossings.
    plan
    interface
    integration
+   pinout
+   chains
    design_review
