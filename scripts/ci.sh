@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS="${THREADS:-4}"
+THREADS="${THREADS:-10}"
 passed=0
 failed=0
 missed=0
@@ -43,18 +43,31 @@ step cases make -s cases-check
 step fourstate scripts/fourstate.sh
 
 # Sign-off groups on the sources
-if step bench signoff run signoff/sandpiper.toml -j "$THREADS" --only lock,design,bench --out build/ci/signoff-bench; then
-  step mutants signoff run signoff/sandpiper.toml -j "$THREADS" --only mutants,coverage --out build/ci/signoff-mutants
+# Mutants and coverage run beside the flow, since each takes most of the
+# time and neither needs the other's cores.
+mutant_threads="${MUTANT_THREADS:-4}"
+mutants_started=0
+if step bench signoff run signoff/sandpiper.toml -j "$mutant_threads" --only lock,design,bench --out build/ci/signoff-bench; then
+  echo "== mutants: started beside the flow"
+  ( signoff run signoff/sandpiper.toml -j "$mutant_threads" --only mutants,coverage --out build/ci/signoff-mutants \
+      >build/ci/mutants-run.log 2>&1; echo $? >build/ci/mutants.rc ) &
+  mutants_started=1
 else
   echo "== mutants: not run, because the bench did not pass"
 fi
 
-# Flow through placement and scan stitching
-if step place make -s dplace THREADS="$THREADS"; then
-  step early signoff run signoff/sandpiper.toml -j "$THREADS" --early build/pnr/dplace.odb --out build/ci/signoff-early
-  step floorplan make -s check-floorplan
+# Flow through global placement and scan stitching
+if step place make -s stitch THREADS="$THREADS"; then
+  step early signoff run signoff/sandpiper.toml -j "$THREADS" --early build/pnr/stitch.odb --out build/ci/signoff-early
+  step floorplan make -s check-floorplan-placed
 else
   echo "== early, floorplan: not run, because placement did not finish"
+fi
+
+# Collect the mutant run
+if [ "$mutants_started" -eq 1 ]; then
+  wait
+  step mutants bash -c 'cat build/ci/mutants-run.log; exit "$(cat build/ci/mutants.rc 2>/dev/null || echo 1)"'
 fi
 
 echo
