@@ -22,7 +22,7 @@ export PLATFORM_DIR PNR_DIR PNR_NETLIST PNR_SDC TECH_LEF SC_LEF IO_LEF BONDPAD_L
 OPENROAD ?= openroad
 PNR_RUN = $(OPENROAD) -no_init -threads $(THREADS) -exit
 
-.PHONY: floorplan scan pdn place stitch dplace check-floorplan check-floorplan-placed FORCE
+.PHONY: floorplan scan pdn place stitch dplace check-floorplan FORCE
 
 floorplan: $(PNR_DIR)/floorplan.odb
 scan: $(PNR_DIR)/scan.odb
@@ -90,10 +90,6 @@ $(PNR_DIR)/dplace.odb: $(PNR_DIR)/dplace.hash
 	$(call run_stage,dplace,detail_place.tcl)
 
 check-floorplan: $(PNR_DIR)/dplace.odb
-	python3 scripts/check_floorplan.py --odb $< --start $(PNR_DIR)/floorplan.odb --chains $(PNR_DIR)/chains.txt --flow flow
-
-# The same check on the globally placed and stitched database, where CI stops
-check-floorplan-placed: $(PNR_DIR)/stitch.odb
 	python3 scripts/check_floorplan.py --odb $< --start $(PNR_DIR)/floorplan.odb --chains $(PNR_DIR)/chains.txt --flow flow
 
 # Placed timing in the mode given by PNR_SDC, at the slow corner

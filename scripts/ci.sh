@@ -56,10 +56,12 @@ else
   echo "== mutants: not run, because the bench did not pass"
 fi
 
-# Flow through global placement and scan stitching
-if step place make -s stitch THREADS="$THREADS"; then
-  step early signoff run signoff/sandpiper.toml -j "$THREADS" --early build/pnr/stitch.odb --out build/ci/signoff-early
-  step floorplan make -s check-floorplan-placed
+# Flow through global placement, scan stitching and legalization
+# Global placement leaves cells inside the macro halos until the detailed
+# placer legalizes them (19 s), so the checks read the legal database.
+if step place make -s dplace THREADS="$THREADS"; then
+  step early signoff run signoff/sandpiper.toml -j "$THREADS" --early build/pnr/dplace.odb --out build/ci/signoff-early
+  step floorplan make -s check-floorplan
 else
   echo "== early, floorplan: not run, because placement did not finish"
 fi
