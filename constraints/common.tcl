@@ -27,6 +27,11 @@ set_max_transition 0.5 -clock_path [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# TAP output load
+# tdo drives the next device's tdi or a tester channel, never the backplane.
+# The tri-state pads' tables end at 10 pF, below the board load plus the bond pad.
+set_load 5.0 [get_ports tdo]
+
 # Board budgets count from the clock pad edge (pin timing), so the delays below name
 # the clock alone and no reference register.
 

@@ -82,7 +82,9 @@ Ports
      - 1
      - south
      - TAP data out, tri-state (4 mA pad). It is driven only in Shift-IR
-       and Shift-DR and changes on the falling edge of ``tck``.
+       and Shift-DR and changes on the falling edge of ``tck``. Its load
+       must be at most 5 pF, because it drives the next device's ``tdi``
+       or a tester channel over a short trace and never the backplane.
    * - ``test_mode``
      - in
      - 1

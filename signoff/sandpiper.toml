@@ -81,7 +81,7 @@ driver = "sg13g2_buf_4"
 name = "tdo"
 modes = ["func", "bist", "tap"]
 output_ns = [0.0, 20.0]
-load_ff = 10000
+load_ff = 5000
 
 [[timing.port]]
 name = "tms"
@@ -117,7 +117,7 @@ driver = "sg13g2_buf_4"
 name = "tdo"
 modes = ["shift", "capture"]
 output_ns = [0.0, 5.0]
-load_ff = 10000
+load_ff = 5000
 
 [[timing.port]]
 name = "*"
@@ -126,7 +126,7 @@ driver = "sg13g2_buf_4"
 # Board load on the output pads
 [[timing.macro_pin]]
 name = ["u_pad_trk_out_*/pad", "u_pad_tdo/pad"]
-reason = "the board's 10 pF lies beyond the pads' own Liberty limits (2.1 pF, 1.2 ns) but inside their delay tables (10 to 30 pF)"
+reason = "the board's 10 pF on the track pads and 5 pF on tdo lie beyond the pads' own Liberty limits (2.1 pF, 1.2 ns) but inside their delay tables (10 to 30 pF)"
 
 # Scan added by the flow
 [[inserted]]
