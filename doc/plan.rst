@@ -829,9 +829,15 @@ every flip-flop by its scan twin (``sg13g2_sdfrbpq_1`` for the
 ``sg13g2_dfrbpq_1`` that synthesis uses) in place, keeping its name and
 nets, before the power grid is built. OpenROAD's ``scan_replace`` crashed on
 this kit, which is why the swap is scripted. After global placement a project script stitches the chains in
-placement order. The order runs up the west half of the core, across the
-north and down the east half in 100 um bands, and the cells are cut into
-eight chains of about 1,115 cells whose lengths differ by at most one cell.
+placement order. The order visits the core quadrants up the west half,
+across the north and down the east half. Within a quadrant the cells are
+grouped by clock branch (a clock gate or clone, or the quadrant's free
+registers), the branches follow one another by their centroids, and the
+cells of a branch are walked in short bands in the direction that joins
+the branch before and after. The order is cut into eight chains of about
+1,190 cells whose lengths differ by at most one cell. Grouping by branch
+took the lockup latches from 1,461 to 600 on one placement
+(runs/lockups.rst).
 Chains 0 to 3 start at ``hit_a[0]`` to ``hit_a[3]`` on the west edge,
 chains 4 to 7 at ``hit_b[0]`` to ``hit_b[3]`` on the north edge, and all
 end at ``trk_out[0]`` to ``trk_out[7]`` on the east edge through the

@@ -251,18 +251,27 @@ proc branch_key {cells inst} {
 
 # Order the core clock cells along the floorplan
 # The path runs up the west half, across the north and down the east half, in
-# 100 um bands with alternating direction. Within each 200 um tile of a band,
-# cells of one branch key stay together, which bounds both the lockup count
-# and the detours between cells.
+# 100 um bands with alternating direction. Each quadrant's cells are grouped
+# by branch key and the branches follow the path by their centroids, so that
+# a chain leaves each branch once and one lockup latch closes it.
+proc centroid {cells insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    set sx [expr {$sx + [dict get $cells $inst x]}]
+    set sy [expr {$sy + [dict get $cells $inst y]}]
+  }
+  set count [expr {max(1, [llength $insts])}]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+proc distance {cells inst x y} {
+  return [expr {abs([dict get $cells $inst x] - $x) + abs([dict get $cells $inst y] - $y)}]
+}
+
 set band [expr {100 * $dbu}]
-set tile [expr {200 * $dbu}]
 set quadrant_rank {SW 0 NW 1 NE 2 SE 3}
-proc path_position {cells inst} {
-  global band quadrant_rank center_x center_y core
-  set cell [dict get $cells $inst]
-  set x [dict get $cell x]
-  set y [dict get $cell y]
-  set quadrant [dict get $cell quadrant]
+proc path_position {quadrant x y} {
+  global band quadrant_rank core
   if {[string index $quadrant 1] eq "W"} {
     set row [expr {($y - [$core yMin]) / $band}]
   } else {
@@ -273,31 +282,147 @@ proc path_position {cells inst} {
 }
 
 set tck_cells {}
-set core_cells {}
+set branches [dict create]
 dict for {inst cell} $cells {
   if {[dict get $cell root] eq "tck"} {
     lappend tck_cells $inst
   } else {
-    lappend core_cells [list $inst {*}[path_position $cells $inst]]
+    dict lappend branches [branch_key $cells $inst] $inst
   }
 }
-set core_cells [lsort -integer -index 3 $core_cells]
-set core_cells [lsort -integer -index 2 $core_cells]
-set core_cells [lsort -integer -index 1 $core_cells]
-set groups [dict create]
-set group_order {}
-foreach entry $core_cells {
-  lassign $entry inst quadrant row along
-  set key [list $quadrant $row [expr {int(floor(double($along) / $tile))}] {*}[branch_key $cells $inst]]
-  if {![dict exists $groups $key]} {
-    lappend group_order $key
-  }
-  dict lappend groups $key $inst
+set branch_order {}
+dict for {key members} $branches {
+  lassign [centroid $cells $members] x y
+  lappend branch_order [list $key {*}[path_position [lindex $key end] $x $y] $x $y]
 }
+set branch_order [lsort -integer -index 3 $branch_order]
+set branch_order [lsort -integer -index 2 $branch_order]
+set branch_order [lsort -integer -index 1 $branch_order]
+
+# Sweep one branch in bands
+# Bands of the given height run along one axis, in alternating direction,
+# from the chosen corner of the branch's box.
+proc sweep {cells members axis height flip_across flip_along} {
+  set across_min ""
+  set across_max ""
+  foreach inst $members {
+    set across [dict get $cells $inst [expr {$axis ? "x" : "y"}]]
+    if {$across_min eq "" || $across < $across_min} {
+      set across_min $across
+    }
+    if {$across_max eq "" || $across > $across_max} {
+      set across_max $across
+    }
+  }
+  set keyed {}
+  foreach inst $members {
+    set along [dict get $cells $inst [expr {$axis ? "y" : "x"}]]
+    set across [dict get $cells $inst [expr {$axis ? "x" : "y"}]]
+    set row [expr {($flip_across ? $across_max - $across : $across - $across_min) / $height}]
+    lappend keyed [list $inst $row [expr {($row + $flip_along) % 2 ? -$along : $along}]]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set order {}
+  foreach item $keyed {
+    lappend order [lindex $item 0]
+  }
+  return $order
+}
+
+# Untangle a branch's path
+# A sweep leaves long steps at the ends of its bands and across gaps between
+# the cells. Windowed 2-opt reverses every stretch of up to 60 cells that
+# shortens the path, with the point before the branch and the point after it
+# held in place.
+proc untangle {cells order from_x from_y to_x to_y} {
+  set xs [list $from_x]
+  set ys [list $from_y]
+  foreach inst $order {
+    lappend xs [dict get $cells $inst x]
+    lappend ys [dict get $cells $inst y]
+  }
+  lappend xs $to_x
+  lappend ys $to_y
+  set path [list "" {*}$order ""]
+  set count [llength $order]
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    for {set first 1} {$first < $count} {incr first} {
+      set before_x [lindex $xs [expr {$first - 1}]]
+      set before_y [lindex $ys [expr {$first - 1}]]
+      set first_x [lindex $xs $first]
+      set first_y [lindex $ys $first]
+      set end [expr {min($count, $first + 60)}]
+      for {set last [expr {$first + 1}]} {$last <= $end} {incr last} {
+        set last_x [lindex $xs $last]
+        set last_y [lindex $ys $last]
+        set after_x [lindex $xs [expr {$last + 1}]]
+        set after_y [lindex $ys [expr {$last + 1}]]
+        set old [expr {abs($before_x - $first_x) + abs($before_y - $first_y) + abs($last_x - $after_x) + abs($last_y - $after_y)}]
+        set new [expr {abs($before_x - $last_x) + abs($before_y - $last_y) + abs($first_x - $after_x) + abs($first_y - $after_y)}]
+        if {$new < $old} {
+          set xs [lreplace $xs $first $last {*}[lreverse [lrange $xs $first $last]]]
+          set ys [lreplace $ys $first $last {*}[lreverse [lrange $ys $first $last]]]
+          set path [lreplace $path $first $last {*}[lreverse [lrange $path $first $last]]]
+          set first_x $last_x
+          set first_y $last_y
+          incr changed
+        }
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return [lrange $path 1 end-1]
+}
+
+# Pick each branch's sweep
+# Band heights of one to 32 rows, both axes and all four starting corners are
+# tried. The sweep with the shortest path from the last cell of the branch
+# before, through its own cells, to the centroid of the branch after wins.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set sweep_heights {1 2 3 4 6 8 12 16 24 32}
 set sequence {}
-foreach key $group_order {
-  lappend sequence {*}[dict get $groups $key]
+set last_x [$core xMin]
+set last_y [$core yMin]
+for {set index 0} {$index < [llength $branch_order]} {incr index} {
+  set members [dict get $branches [lindex $branch_order $index 0]]
+  if {$index + 1 < [llength $branch_order]} {
+    lassign [lrange [lindex $branch_order [expr {$index + 1}]] 4 5] next_x next_y
+  } else {
+    set next_x [$core xMax]
+    set next_y [$core yMin]
+  }
+  set best ""
+  set best_cost -1
+  foreach axis {0 1} {
+    foreach rows $sweep_heights {
+      foreach flip_across {0 1} {
+        foreach flip_along {0 1} {
+          set order [sweep $cells $members $axis [expr {$rows * $row_height}] $flip_across $flip_along]
+          set cost [distance $cells [lindex $order 0] $last_x $last_y]
+          set previous [lindex $order 0]
+          foreach inst [lrange $order 1 end] {
+            set cost [expr {$cost + [distance $cells $inst [dict get $cells $previous x] [dict get $cells $previous y]]}]
+            set previous $inst
+          }
+          set cost [expr {$cost + [distance $cells $previous $next_x $next_y]}]
+          if {$best_cost < 0 || $cost < $best_cost} {
+            set best $order
+            set best_cost $cost
+          }
+        }
+      }
+    }
+  }
+  set best [untangle $cells $best $last_x $last_y $next_x $next_y]
+  lappend sequence {*}$best
+  set last_x [dict get $cells [lindex $best end] x]
+  set last_y [dict get $cells [lindex $best end] y]
 }
+utl::info FLW 47 "Ordered [llength $sequence] core cells in [llength $branch_order] branches."
 
 # Size the chains
 set total [expr {[llength $sequence] + [llength $tck_cells]}]
@@ -316,31 +441,21 @@ proc toward_output {cells chunk chain} {
   }
   return $chunk
 }
-proc centroid {cells insts} {
-  set sx 0
-  set sy 0
-  foreach inst $insts {
-    set sx [expr {$sx + [dict get $cells $inst x]}]
-    set sy [expr {$sy + [dict get $cells $inst y]}]
-  }
-  set count [expr {max(1, [llength $insts])}]
-  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
-}
-proc distance {cells inst x y} {
-  return [expr {abs([dict get $cells $inst x] - $x) + abs([dict get $cells $inst y] - $y)}]
-}
 
 # Pick the chain that starts in the TAP's clock domain
 # The tck segment leads its chain, falling-edge cells first, so that every
 # chain ends on a rising-edge core flop and the segment hands over to the
 # core cells through one lockup latch. The chain whose start lies nearest
-# the tck cells takes it.
+# the tck cells takes it. Each start is measured on the chunk that the chain
+# would hold with the segment, because the shorter chunk can turn the other
+# way.
 lassign [centroid $cells $tck_cells] tck_x tck_y
 set tck_chain 0
 set best_distance -1
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set chunk [toward_output $cells [lrange $sequence $start [expr {$start + [lindex $lengths $chain] - 1}]] $chain]
+  set size [expr {[lindex $lengths $chain] - [llength $tck_cells]}]
+  set chunk [toward_output $cells [lrange $sequence $start [expr {$start + $size - 1}]] $chain]
   set gap [distance $cells [lindex $chunk 0] $tck_x $tck_y]
   if {$best_distance < 0 || $gap < $best_distance} {
     set best_distance $gap

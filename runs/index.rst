@@ -179,3 +179,4 @@ Records:
    route_15
    clock_gates_12e
    fence
+   lockups
