@@ -59,7 +59,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "doc/tester"
     ],
     "seconds": 40,
     "plusargs": [
@@ -73,7 +74,8 @@
       "+test=nc_swap",
       "+test=ghost",
       "+test=wait",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=bist_fault +case=bist +fault_mem=0,1,2,3,4,5,6,7,8,9 +fault_kind=stuck1,coupling,stuck0,coupling"
     ]
   },
   "spec": "doc/interface.rst",

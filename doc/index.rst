@@ -15,4 +15,5 @@ crossings.
    integration
    pinout
    chains
+   test
    design_review

@@ -5,8 +5,13 @@ set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 
-if [ $# -ne 1 ]; then
-  echo "usage: $0 DESIGN.odb|NETLIST.v"
+# A March with each fault follows the passing one, then a March without faults. The default
+# puts a stuck-at fault in TPL_B0 (256x64) and a coupling fault in WIN1 (512x16).
+faults=2:stuck1,9:coupling
+if [ $# -eq 3 ] && [ "$2" = "--faults" ]; then
+  faults=$3
+elif [ $# -ne 1 ]; then
+  echo "usage: $0 DESIGN.odb|NETLIST.v [--faults none|MEMORY:KIND,...]"
   echo "gate_bist: failed"
   exit 1
 fi
@@ -31,6 +36,20 @@ idcode=$(awk '/^ *- IDCODE$/ { row = 1 } row && match($0, /32.h[0-9A-Fa-f]+/) { 
 [[ "$idcode" =~ ^[0-9A-Fa-f]{8}$ ]] || { echo "gate_bist: no IDCODE found in doc/interface.rst"; exit 1; }
 echo "gate_bist: expecting IDCODE $idcode"
 
+# Turn the fault list into the testbench's plusargs
+fault_args=()
+if [ "$faults" != none ]; then
+  memories=()
+  kinds=()
+  for fault in ${faults//,/ }; do
+    [[ "$fault" =~ ^[0-9]:(stuck0|stuck1|coupling)$ ]] || { echo "gate_bist: bad fault $fault, expected MEMORY:KIND with KIND stuck0, stuck1 or coupling"; exit 1; }
+    memories+=("${fault%%:*}")
+    kinds+=("${fault#*:}")
+  done
+  fault_args=("+fault_mem=$(IFS=,; echo "${memories[*]}")" "+fault_kind=$(IFS=,; echo "${kinds[*]}")")
+  echo "gate_bist: faults $faults"
+fi
+
 # Get the netlist
 scripts/gate_netlist.sh "$design" "$work_dir"
 
@@ -43,9 +62,7 @@ iverilog -g2012 -DFUNCTIONAL -s gate_bist_tb -o "$work_dir/gate_bist.vvp" \
   -l "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   -l "$kit/sg13g2_io/verilog/sg13g2_io.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
-  "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
+  tb/models/sram_fault.sv \
   tb/models/sg13g2_delayed_q.v \
   "$work_dir/netlist_dq.v" tb/gate_bist_tb.sv > "$work_dir/build.log" 2>&1 || {
     grep -v 'sorry: ifnone' "$work_dir/build.log" | head -20
@@ -57,7 +74,7 @@ echo "gate_bist: built in $((SECONDS - start)) s"
 # Run it
 start=$SECONDS
 status=0
-timeout 1800 vvp -n "$work_dir/gate_bist.vvp" "+idcode=$idcode" 2>&1 | grep --line-buffered -v '\$finish called' | tee "$work_dir/run.log" || status=$?
+timeout 3600 vvp -n "$work_dir/gate_bist.vvp" "+idcode=$idcode" "${fault_args[@]}" 2>&1 | grep --line-buffered -v '\$finish called' | tee "$work_dir/run.log" || status=$?
 echo "gate_bist: simulated in $((SECONDS - start)) s"
 if [ $status -ne 0 ] || ! grep -qx 'GATE_BIST PASS' "$work_dir/run.log"; then
   exit 1

@@ -29,14 +29,19 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 extra_rules = false
 
 # Kit SRAMs
+# The model wraps the kit's behavioral core as the kit's functional model does, and adds the
+# fault injection that the bist_fault run switches on. With no fault set it acts as the kit's model.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/sram_fault.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/sram_fault.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/models/sram_fault.sv"]
 
 # Modes
 [[mode]]

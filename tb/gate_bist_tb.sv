@@ -4,6 +4,8 @@
 
 module gate_bist_tb;
 
+  import sram_fault_pkg::*;
+
   localparam real CLOCK_HIGH_NS = 4.167;
   localparam real CLOCK_LOW_NS = 4.166;
   localparam real TCK_HALF_NS = 50.0;
@@ -21,10 +23,12 @@ module gate_bist_tb;
 
   localparam int STATUS_OWNED = 0;
   localparam int STATUS_DONE = 2;
+  localparam int STATUS_FAIL = 5;
 
   // Status after a passing March, with the ports owned and after their release
   localparam logic [31:0] STATUS_PASSED_OWNED = 32'h0000_000D;
   localparam logic [31:0] STATUS_PASSED_RELEASED = 32'h0000_000C;
+  localparam logic [31:0] STATUS_FAILED_OWNED = 32'h0000_0005;
 
   // Chip pins
   logic [15:0] hit_a;
@@ -58,22 +62,6 @@ module gate_bist_tb;
     .test_mode (test_mode),
     .scan_en   (scan_en)
   );
-
-  // SRAMs in the order of the fail bits
-  function automatic string sram_name(input int index);
-    case (index)
-      0: return "TPL_A0";
-      1: return "TPL_A1";
-      2: return "TPL_B0";
-      3: return "TPL_B1";
-      4: return "NCS0";
-      5: return "NCS1";
-      6: return "NCS2";
-      7: return "NCS3";
-      8: return "WIN0";
-      default: return "WIN1";
-    endcase
-  endfunction
 
   logic [31:0] expected_idcode;
   int          failures = 0;
@@ -109,6 +97,11 @@ module gate_bist_tb;
       #(TCK_HALF_NS) tck = 1'b0;
     end
   end
+
+  // Faults to inject, one March each
+  string fault_memories;
+  string fault_kinds;
+  int    fault_count = 0;
 
   // Flush the output now and then, because vvp buffers it when it goes to a pipe
   initial forever #1000 $fflush();
@@ -222,10 +215,49 @@ module gate_bist_tb;
     end
   endtask
 
+  // Run a March with one SRAM fault and check that exactly that SRAM fails
+  task automatic fault_march(input int memory, input fault_kind_t kind);
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          changes_before;
+
+    inject(memory, kind);
+    changes_before = fault_changes;
+    $display("gate_bist: fault %s", describe());
+    write_control(2'b01, 2'b11);
+    write_control(2'b11, 2'b01);
+    wait_status(STATUS_DONE, 1'b1, DONE_READS, $sformatf("March with %s faulty", sram_name(memory)), status);
+    report_srams(status);
+    $display("gate_bist: fault changed %0d cells", fault_changes - changes_before);
+    check(fault_changes > changes_before, $sformatf("fault on %s changed no cell", sram_name(memory)));
+    expected = STATUS_FAILED_OWNED | (32'd1 << (STATUS_FAIL + memory));
+    check(status === expected, $sformatf("status %h with %s faulty, expected %h", status, sram_name(memory), expected));
+    remove();
+  endtask
+
+  // Read the fault lists
+  initial begin
+    string kind;
+    string memory;
+
+    if ($value$plusargs("fault_mem=%s", fault_memories)) begin
+      if (!$value$plusargs("fault_kind=%s", fault_kinds) || list_length(fault_kinds) == 0)
+        give_up("+fault_mem given without +fault_kind");
+      while (list_item(fault_memories, fault_count) != "") begin
+        kind = list_item(fault_kinds, fault_count % list_length(fault_kinds));
+        memory = list_item(fault_memories, fault_count);
+        if (memory_from_text(memory) < 0 || kind_from_text(kind) == NO_FAULT)
+          give_up($sformatf("bad fault %s:%s", memory, kind));
+        fault_count++;
+      end
+    end
+  end
+
   // Run the reset, IDCODE and March sequence
   initial begin
     logic [31:0] status;
     logic        unused;
+    string       kind;
 
     if (!$value$plusargs("idcode=%h", expected_idcode))
       give_up("no expected IDCODE given (+idcode=HEX)");
@@ -270,6 +302,20 @@ module gate_bist_tb;
     wait_status(STATUS_DONE, 1'b1, DONE_READS, "March", status);
     report_srams(status);
     check(status === STATUS_PASSED_OWNED, $sformatf("status %h after the March, expected %h", status, STATUS_PASSED_OWNED));
+
+    // Repeat the March with each fault, then once more without a fault
+    if (fault_count > 0) begin
+      check(fault_sites === '1, $sformatf("fault logic found SRAMs %b, expected all ten", fault_sites));
+      for (int i = 0; i < fault_count; i++) begin
+        kind = list_item(fault_kinds, i % list_length(fault_kinds));
+        fault_march(memory_from_text(list_item(fault_memories, i)), kind_from_text(kind));
+      end
+      write_control(2'b01, 2'b11);
+      write_control(2'b11, 2'b01);
+      wait_status(STATUS_DONE, 1'b1, DONE_READS, "March after the faults", status);
+      report_srams(status);
+      check(status === STATUS_PASSED_OWNED, $sformatf("status %h after the faults were removed, expected %h", status, STATUS_PASSED_OWNED));
+    end
 
     // Hand the ports back, keeping done and pass
     write_control(2'b01, 2'b11);

@@ -50,9 +50,7 @@ if [ $build -eq 1 ]; then
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_io/verilog/sg13g2_io.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v" \
+    tb/models/sram_fault.sv \
     "${rtl[@]}" tb/sandpiper_tb.sv > "$build_dir/build.log" 2>&1 || {
       grep -E "%Error" "$build_dir/build.log" | head -20
       echo "build failed, see $build_dir/build.log"

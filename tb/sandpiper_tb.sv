@@ -4,6 +4,8 @@
 
 module sandpiper_tb;
 
+  import sram_fault_pkg::*;
+
   localparam logic [31:0] IDCODE_VALUE = 32'h15A4D0FF;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -18,6 +20,7 @@ module sandpiper_tb;
   localparam int STATUS_PASS = 3;
   localparam int STATUS_REFUSED = 4;
   localparam int STATUS_RUN = 15;
+  localparam int STATUS_FAIL = 5;
 
   localparam int MAX_LINES = 1 << 17;
   localparam int TAIL_CROSSINGS = 16;
@@ -26,6 +29,7 @@ module sandpiper_tb;
   localparam int LATENCY_SEARCH = 12;
   localparam int MISMATCH_LIMIT = 8;
   localparam int PROGRESS_LINES = 500;
+  localparam int MAX_TABLE_ROWS = 4096;
 
   localparam real TCK_HALF_NS = 50.0;
   localparam real TCK_START_NS = 31.237;
@@ -65,6 +69,7 @@ module sandpiper_tb;
 
   // Run settings
   string test_name;
+  string case_name;
   string case_dir;
   string case_path;
   real   period_ns;
@@ -192,6 +197,8 @@ module sandpiper_tb;
     end
     if (!$value$plusargs("case_dir=%s", case_dir))
       case_dir = "tests/cases";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
     check(period_ns > 4.0, "clock period below 4 ns");
@@ -202,7 +209,7 @@ module sandpiper_tb;
     // Mark every line unused, then read the case
     for (int i = 0; i < MAX_LINES; i++)
       lines[i] = '1;
-    case_path = {case_dir, "/", test_name, ".hex"};
+    case_path = {case_dir, "/", case_name, ".hex"};
     file = $fopen(case_path, "r");
     if (file == 0)
       finish_fail({"cannot open ", case_path});
@@ -822,6 +829,126 @@ module sandpiper_tb;
     wait_status(STATUS_OWNED, 1'b0, 10, "ports released", status);
   endtask
 
+  // Replay a tester table of TAP steps, each a repeat count, trst_n, tms, tdi and a tdo code
+  task automatic replay_tap_table(input string path);
+    logic [31:0] rows [MAX_TABLE_ROWS];
+    logic [31:0] row;
+    int          file;
+    int          count;
+    int          cycle;
+    int          compared;
+
+    for (int i = 0; i < MAX_TABLE_ROWS; i++)
+      rows[i] = '1;
+    file = $fopen(path, "r");
+    if (file == 0)
+      finish_fail({"cannot open ", path});
+    $fclose(file);
+    $readmemh(path, rows);
+    count = 0;
+    while (count < MAX_TABLE_ROWS && rows[count] !== '1)
+      count++;
+    check(count > 0 && count < MAX_TABLE_ROWS, $sformatf("%s holds %0d rows", path, count));
+    $display("[%s] replaying %s, %0d rows", test_name, path, count);
+
+    cycle = 0;
+    compared = 0;
+    for (int i = 0; i < count && !failed; i++) begin
+      row = rows[i];
+      check(row[31:16] != 0 && row[15:12] <= 1 && row[11:8] <= 1 && row[7:4] <= 1 && row[3:0] <= 3, $sformatf("row %0d of %s reads %h", i, path, row));
+      repeat (row[31:16]) begin
+        @(negedge tck);
+        #1;
+        trst_n = row[12];
+        tms = row[8];
+        tdi = row[4];
+        #(TCK_HALF_NS - 2.0);
+        if (row[3:0] <= 1) begin
+          check(tdo === row[0], $sformatf("table cycle %0d (row %0d): tdo %b, expected %b", cycle, i, tdo, row[0]));
+          compared++;
+        end else if (row[3:0] == 3) begin
+          check(tdo_floating, $sformatf("table cycle %0d (row %0d): tdo driven, expected floating", cycle, i));
+        end
+        cycle++;
+        @(posedge tck);
+      end
+    end
+    tms = 1'b0;
+    tdi = 1'b0;
+    $display("[%s] table replayed: %0d tck cycles, %0d tdo bits compared", test_name, cycle, compared);
+  endtask
+
+  // One March for each SRAM of +fault_mem, with the kinds of +fault_kind in turn, then one without a fault
+  task automatic bist_fault_sequence();
+    logic [31:0]  status;
+    logic [9:0]   expected_fail;
+    string        table_path;
+    string        memories;
+    string        kinds;
+    string        memory_name;
+    string        kind_name;
+    fault_kind_t  kind;
+    int           memory;
+    int           faults;
+    int           changes;
+
+    check($value$plusargs("fault_mem=%s", memories), "no +fault_mem=LIST given");
+    check($value$plusargs("fault_kind=%s", kinds), "no +fault_kind=LIST given");
+    if (!$value$plusargs("tap_table=%s", table_path))
+      table_path = "doc/tester/bist_tap.hex";
+    check(fault_sites === '1, $sformatf("fault logic found SRAMs %b, expected all ten", fault_sites));
+    check(list_length(memories) > 0 && list_length(kinds) > 0, "empty fault list");
+    for (int i = 0; i < list_length(memories); i++) begin
+      memory_name = list_item(memories, i);
+      kind_name = list_item(kinds, i % list_length(kinds));
+      memory = memory_from_text(memory_name);
+      check(memory >= 0 && kind_from_text(kind_name) != NO_FAULT, $sformatf("bad fault %s:%s", memory_name, kind_name));
+    end
+
+    // Start the core, then run the tester's BIST sequence
+    @(crossing_started);
+    #1;
+    rst_n = 1'b1;
+    wait_crossings(4);
+    replay_tap_table(table_path);
+
+    // Take the ports again
+    write_control(2'b01, 2'b00);
+    wait_status(STATUS_OWNED, 1'b1, 10, "own request for the fault Marches", status);
+
+    faults = 0;
+    while (!failed && list_item(memories, faults) != "") begin
+      memory = memory_from_text(list_item(memories, faults));
+      kind = kind_from_text(list_item(kinds, faults % list_length(kinds)));
+
+      // Inject, run and expect exactly this SRAM to fail
+      inject(memory, kind);
+      changes = fault_changes;
+      $display("[%s] fault %s", test_name, describe());
+      write_control(2'b11, 2'b01);
+      wait_status(STATUS_DONE, 1'b1, 200, $sformatf("March with %s faulty", sram_name(memory)), status);
+      expected_fail = 10'd1 << memory;
+      check(fault_changes > changes, $sformatf("fault on %s changed no cell", sram_name(memory)));
+      check(status[14:STATUS_FAIL] === expected_fail, $sformatf("fail bits %b with %s faulty, expected %b", status[14:STATUS_FAIL], sram_name(memory), expected_fail));
+      check(status[STATUS_PASS] === 1'b0 && status[STATUS_OWNED] === 1'b1 && status[STATUS_RUNNING] === 1'b0, $sformatf("status %h with %s faulty", status, sram_name(memory)));
+      remove();
+      write_control(2'b01, 2'b11);
+      faults++;
+    end
+
+    // The fail bits of the last faulty SRAM must clear at the next start
+    write_control(2'b11, 2'b01);
+    wait_status(STATUS_DONE, 1'b1, 200, "March after the faults", status);
+    check(status[STATUS_PASS] === 1'b1 && status[14:STATUS_FAIL] === 10'b0, $sformatf("status %h after the faults were removed, expected pass", status));
+
+    // Hand the ports back
+    write_control(2'b01, 2'b11);
+    write_control(2'b00, 2'b01);
+    wait_status(STATUS_OWNED, 1'b0, 10, "ports released after the fault Marches", status);
+    check(status[STATUS_DONE] === 1'b1 && status[STATUS_PASS] === 1'b1, $sformatf("status %h after release, expected done and pass", status));
+    $display("[%s] %0d faulty Marches, each failing its own SRAM alone", test_name, faults);
+  endtask
+
   // Own request while the trigger runs
   task automatic check_own_refused();
     logic [31:0] status;
@@ -929,6 +1056,8 @@ module sandpiper_tb;
 
     if (test_name == "bist")
       bist_sequence();
+    if (test_name == "bist_fault")
+      bist_fault_sequence();
 
     // Play the case after a core reset
     if (rst_n) begin

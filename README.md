@@ -55,7 +55,7 @@ the cells go.
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and its cases, the
-whole RTL at full size (frozen), the self-checking testbench (eleven runs,
+whole RTL at full size (frozen), the self-checking testbench (twelve runs,
 all passing in the sign-off command's bench check), mutants and coverage,
 the four-state simulation, constraints for the five modes with crossing
 entries for sign-off, synthesis, the floorplan with the pad ring and macros,
