@@ -209,13 +209,20 @@ These cases came from working the detailed function through the plan.
      - ``nc_swap``, ``reset_core``.
    * - S4
      - A ghost can complete in a later crossing than the segment whose
-       wire it shares.
+       wire it shares. When the later candidate was the better one, the
+       history check let both survive, and the worse segment's pair gave a
+       second track word for one muon.
      - medium
-     - The history check drops a later candidate that is no better than a
-       survivor sharing a wire. Cancelling an earlier, worse segment when
-       a better one arrives later is not built, so both are then reported.
-       This stays an open item.
-     - ``ghost`` (later worse candidate dropped).
+     - A later candidate that survives cancels every earlier survivor on a
+       shared wire, all of which align worse. The cancelled segment leaves
+       the ghost history at once and the held store after batch h′, and its
+       kept pairs are removed from batches h′ − 5 to h′ before their words
+       launch. Ties keep the earlier segment.
+     - ``ghost`` (better candidate 1 to 5 crossings after the worse pair's
+       batch in A and in B, that word removed; 6 after, both words; worse
+       segment held when its pair forms; a later candidate on the cancelled
+       segment's own wire kept; equal and worse later candidates dropped).
+       Model tests of the rule.
    * - S5
      - A table write could arrive while the BIST owns or has requested the
        SRAMs.
@@ -233,9 +240,36 @@ These cases came from working the detailed function through the plan.
        capture cycle. It is stated in the test-mode section of
        :doc:`interface` and in the capture-mode constraints.
      - Sign-off timing in shift and capture at every corner, planned.
+   * - S7
+     - A cancel from crossing b + 5 is known only in crossing b + 9, after
+       the output stage had already taken the rank-0 result of batch b in
+       (b + 8, 2). A cancel would then reach rank 0 for 4 crossings and
+       ranks 1 and 2 for 5, and one from b + 6 would meet the launch edge
+       itself.
+     - medium
+     - ``track_out`` holds all three results and chooses at the launch.
+       The pair unit registers which pairs survive at the end of
+       (b + 9, 0), so the last cancel that counts is fixed at b + 5 for
+       every rank and no cancel path reaches the launch register in the
+       same cycle.
+     - ``ghost`` (rank-0 pairs cancelled 5 crossings after their batch in
+       A and in B, and kept at 6).
+   * - S8
+     - The cancel of crossing h′ reaches the pair unit in crossing h′ + 4,
+       while batch h′ measures its candidates, so batch h′ still pairs the
+       cancelled segment with the other superlayer's new segment. Masking
+       it there would add a path from the arbiter into the first pairing
+       stage in the same cycle.
+     - medium
+     - Batch h′ is treated as the batches before it, and the launch check
+       removes its pairs with the cancelled segment. The held store drops
+       the segment at the end of that crossing.
+     - ``ghost`` (other superlayer completing with the better candidate in
+       A and in B, one pair reported).
 
 Open items
 ----------
 
-* An earlier survivor is never cancelled by a later, better candidate that
-  shares its wire (S4).
+No row is open. S4 is closed by the cancel rule in :doc:`interface` and by
+the ``ghost`` run. Checks marked planned in the tables still wait for their
+stage of the flow.

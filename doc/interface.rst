@@ -257,7 +257,8 @@ Track word
    * - 15
      - Matched. A track is reported in this word.
    * - 14:13
-     - Number of pairs extrapolated for this batch, 0 to 3.
+     - Number of pairs extrapolated for this batch and not removed by a
+       cancel, 0 to 3.
    * - 12:5
      - Position of the outer (B) segment of the reported track.
    * - 4:1
@@ -342,13 +343,60 @@ Arbitration and ghosts
 
 In crossing h only groups W − 1 and W can hold candidates. Of these, the
 one with the lowest R is kept, and the lower g wins a tie. The kept
-candidate is then compared with the survivors of crossings h − 15 to h − 1.
-It is dropped as a ghost when one of them uses the same wire in the same
-layer and has a residual equal to or lower than its own. Otherwise it
-survives, is recorded as the survivor of crossing h, and is the
-superlayer's segment of crossing h. A superlayer therefore gives at most one
-segment per crossing. A later, better segment never cancels an earlier one
-that shares its wire.
+candidate is then compared with the survivors of crossings h − 15 to h − 1
+that use the same wire in the same layer as it does.
+
+* When one of them has a residual equal to or lower than its own, the kept
+  candidate is dropped as a ghost, and nothing else changes.
+* Otherwise it survives, is recorded as the survivor of crossing h, and is
+  the superlayer's segment of crossing h. Every survivor that shares a wire
+  with it then has a higher residual, and each of them is cancelled.
+
+A superlayer therefore gives at most one segment per crossing. On equal
+residuals the earlier segment stays and the later candidate is dropped. A
+candidate that shares wires with a better survivor and with a worse one is
+dropped and cancels neither.
+
+Cancelled segments
+^^^^^^^^^^^^^^^^^^
+
+When the segment of crossing h′ cancels an earlier segment S of its
+superlayer, S is removed as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Where
+     - Effect
+   * - Ghost history
+     - S no longer drops candidates from crossing h′ + 1 on. A candidate
+       that S dropped before the cancel stays dropped.
+   * - Batches h′ − 6 and earlier
+     - No effect, because their words have been launched.
+   * - Batches h′ − 5 to h′
+     - Every kept pair that contains S is removed from the batch. Bits 14:13
+       of the batch's track word count only the pairs that remain, and the
+       word reports the lowest-rank matched pair among them. A removed pair
+       is not replaced by a candidate that the batch did not keep, and a
+       batch with no pair left gives ``16'h0000``.
+   * - Batches h′ + 1 and later
+     - S is not held, so it forms no pair candidate, and the kept pairs are
+       chosen from the other candidates.
+
+The cancel is decided at the end of crossing h′ + 3, which is the edge that
+launches the word of batch h′ − 6. The word of batch h′ − 5, launched one
+crossing later, is the oldest that a cancel can change. No word moves to
+another crossing, so the latency of every track stays L.
+
+For example, take an A segment of residual 2 that completes in crossing
+100 and pairs with a B segment of crossing 98, so that its word is on
+``trk_out`` in crossing 110. If an A candidate of residual 0 on one of its
+wires completes in crossing 101 to 105, crossing 110 carries ``16'h0000``
+and the better segment's own word appears 10 crossings after it completes.
+If the better candidate completes in crossing 106, you see both words. If
+its residual is 2 as well, it is dropped and only the word in crossing 110
+appears.
 
 Pairing and extrapolation
 -------------------------
@@ -425,15 +473,17 @@ pair is matched if that entry matches.
 Track
 ^^^^^
 
-The reported track of batch h is the matched pair with the lowest rank. Its
-word is transferred in crossing h + L. A batch without pairs gives
+The reported track of batch h is the matched pair with the lowest rank
+among those that no cancel removed. Its word is transferred in crossing
+h + L. A batch without pairs gives
 ``16'h0000``.
 
 Throughput
 ^^^^^^^^^^
 
 The extrapolator takes three pairs in every crossing, so every crossing that
-offers three or more passing candidates reports three pairs. This is a
+offers three or more passing candidates reports three pairs, unless a cancel
+removes some of them. This is a
 capacity per crossing and not a sustained rate that the ports can feed. At
 one hit word per superlayer per crossing, a superlayer completes at most four
 segments of four distinct hits in 16 crossings. Because each pair is formed

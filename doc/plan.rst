@@ -91,12 +91,15 @@ Units
      - 2
      - Keeps the best candidate of the crossing, checks it against a
        16-slot ghost history (15 crossings in use) and holds the survivor
-       of hit crossing h in its output register during crossing h + 4.
+       of hit crossing h in its output register during crossing h + 4. A
+       survivor clears the history entries of worse segments that share a
+       wire with it and signals their cancel to ``pair_unit``.
    * - ``pair_unit``
      - 1
      - Holds 15 crossings of segments per superlayer, scores the 31 pair
        candidates of a batch in three groups of 11 and keeps the best
-       three.
+       three. Keeps 20 crossings of held-valid bits, so that a cancel can
+       remove the pairs of batches whose words have not launched.
    * - ``extrapolator``
      - 1
      - Reads the window of each pair, projects it and makes two
@@ -116,7 +119,8 @@ Units
        passes segments on and keeps the drop counter.
    * - ``track_out``
      - 1
-     - Keeps the lowest-rank matched pair, formats the word and launches
+     - Holds the results of the three ranks, keeps the lowest-rank
+       matched pair that no cancel removed, formats the word and launches
        it at the start of the crossing. Holds the scan-out multiplexer.
    * - ``mbist``
      - 1
@@ -185,9 +189,10 @@ to 2 within each crossing, and (c, p) is phase p of crossing c.
      - Ranks 1 and 2 compare and issue their second reads in phases 0 and
        1. The result of rank 0 is registered for phase 2.
    * - h + 9
-     - The results of ranks 1 and 2 follow in phases 0 and 1. ``track_out``
-       keeps the lowest-rank matched pair and loads the track word at the
-       end of phase 2.
+     - The results of ranks 1 and 2 follow in phases 0 and 1. At the end
+       of phase 0 ``pair_unit`` gives the ranks that no cancel removed, and
+       ``track_out`` loads the track word from the lowest-rank matched one
+       at the end of phase 2.
    * - h + 10
      - The word is on the pins for the whole crossing.
 

@@ -907,14 +907,56 @@ def ghost_noise(hits, layer, tolerance, slopes):
     return best
 
 
+def cancel_noise(case, superlayer, kind, cell, layer=1, offset=2, drifts=range(40, 44)):
+    """Hit beside a muon's hit whose template takes the other three hits with a worse residual"""
+    hits = muon_hits(cell * PITCH + kind.offset, kind)[superlayer]
+    wire, drift, side = hits[layer]
+    template = hypothesis(layer, drift, side, kind.slope)
+    fields = [(template >> (7 * other)) & 0x7F for other in range(LAYERS)]
+    select = fields[layer] >> 6
+
+    # Move the hit to the other wire of its group and put the residual in the first other layer
+    fields[layer] ^= 1 << 6
+    other = next(other for other in range(LAYERS) if other != layer)
+    fields[other] += offset if (fields[other] & 0x3F) + offset < 64 else -offset
+    noise = template & 0xF0000000
+    for index, value in enumerate(fields):
+        noise |= value << (7 * index)
+
+    # Take a drift whose row holds nothing else, so that only the noise finds this template
+    drift = next(drift for drift in drifts if (layer, drift) not in case.rows[superlayer])
+    case.rows[superlayer][(layer, drift)] = [noise]
+    return wire + (1 if select == 0 else -1), drift
+
+
+def cancel_follower(case, noise_wire, noise_drift, slope, drifts=range(56, 60)):
+    """Template that takes the noise hit and three new hits on the next wire, as well aligned as the noise"""
+    follower = []
+    for layer in (2, 3, 0):
+        drift = next(drift for drift in drifts if (layer, drift) not in case.rows[0])
+        case.rows[0][(layer, drift)] = []
+        follower.append((layer, drift))
+    template = (slope & 0xF) << 28 | (noise_drift + 2) << 7
+    for layer, drift in follower:
+        template |= (1 << 6 | (drift if layer else 1)) << (7 * layer)
+    case.rows[0][follower[-1]] = [template]
+    return [(layer, noise_wire + 1, drift) for layer, drift in follower]
+
+
 def ghost(cells):
     case = Case("ghost", 109, cells)
     edge = Kind(2, 0)
     slanted = Kind(18, 1)
     mirrored = Kind(102, -1, (0, 1))
-    kinds = [edge, Kind(30, 0), slanted, mirrored]
+    steep = (Kind(94, 3), Kind(34, 3))
+    kinds = [edge, Kind(30, 0), slanted, mirrored, *steep]
     case.configure(nc_lag=3)
     case.add_kinds(kinds)
+
+    # Worse candidates for the cancel runs, in layer 1 of the steep muons
+    cancel_cell = 10
+    cancel_noise_hits = [cancel_noise(case, superlayer, steep[superlayer], cancel_cell) for superlayer in (0, 1)]
+    follower_hits = cancel_follower(case, *cancel_noise_hits[0], steep[0].slope)
 
     # Find the edge noise for the layer 1 hit of A and the layer 3 hit of B
     scenarios = []
@@ -963,6 +1005,42 @@ def ghost(cells):
         rivals.append(muon)
         origin += 40
 
+    # The better candidate completes d crossings after the worse one. The other three hits
+    # of the ghost superlayer are sent 3, 5 and 6 crossings after the origin and the other
+    # superlayer completes at 11 unless it waits. The better hit is due at 14. The word of
+    # the worse pair must stay only where the better one comes 6 crossings after its batch.
+    # In A 2 after, a candidate on the noise wire that aligns as well as the noise follows
+    # at 17 and must survive, because the noise segment has left the ghost history.
+    cancels = []
+    follower = None
+    plans = [
+        ("A 1 after", 0, 13, 0, 0, False), ("A 2 after", 0, 12, 0, 0, False), ("A 3 after", 0, 11, 0, 0, False),
+        ("A 5 after", 0, 11, 2, 0, False), ("A 6 after", 0, 11, 3, 0, True), ("A worse held", 0, 9, 0, 0, False),
+        ("A same batch", 0, 12, 0, 3, False),
+        ("B 1 after", 1, 13, 0, 0, False), ("B 4 after", 1, 11, 1, 0, False), ("B 5 after", 1, 11, 2, 0, False),
+        ("B 6 after", 1, 11, 3, 0, True), ("B same batch", 1, 12, 0, 3, False),
+    ]
+    for label, superlayer, worse_at, better_wait, other_wait, reported in plans:
+        other = 1 - superlayer
+        waits = {(sl, layer): 0 for sl in (0, 1) for layer in range(LAYERS)}
+        waits[(superlayer, 1)] = better_wait
+        waits[(other, 3)] = other_wait
+        muon = case.add_muon(origin, cancel_cell, steep[superlayer], waits=waits, jitter={}, label=label)
+        check(muon is not None, f"ghost: {label} muon did not fit")
+        wire, drift = cancel_noise_hits[superlayer]
+        worse = origin + worse_at
+        check(worse not in case.hits[superlayer], f"ghost: {label} noise slot taken")
+        case.hits[superlayer][worse] = hit_word(1, wire, drift)
+        case.wire_use[superlayer].setdefault(wire, []).append(worse)
+        cancels.append((label, superlayer, muon, worse, reported))
+        if label == "A 2 after":
+            for send, (layer, wire, drift) in enumerate(follower_hits, origin + 15):
+                check(send not in case.hits[0], "ghost: follower slot taken")
+                case.hits[0][send] = hit_word(layer, wire, drift)
+                case.wire_use[0].setdefault(wire, []).append(send)
+            follower = origin + 17
+        origin += 40
+
     length = origin + 30
     case.fill_noise(0, run, hit_rate=0.3, nc_rate=0.0)
     case.fill_noise(run, length - LATENCY - 2, hit_rate=0.3, nc_rate=0.4)
@@ -976,16 +1054,56 @@ def ghost(cells):
         check(true_segment is not None and true_segment.residual == 0, "ghost: better candidate not kept")
         shared = sum(a == b for a, b in zip(noise_segment.wires, true_segment.wires))
         check(shared == 3, "ghost: candidates do not share three wires")
+        check(case.results[worse + 1].cancels[superlayer] == (noise_segment,), "ghost: worse segment not cancelled")
         check(case.results[again].ghost_drops[superlayer] == 1, "ghost: equal candidate not dropped")
+        check(not case.results[again].cancels[superlayer], "ghost: equal candidate cancelled a segment")
         check(case.results[repeat].ghost_drops[superlayer] == 1, "ghost: later worse candidate not dropped")
         case.notes.append(f"superlayer {'AB'[superlayer]}: residual {residual} kept in {worse}, "
-                          f"residual 0 kept in {worse + 1}, equal dropped in {again}, worse dropped in {repeat}")
+                          f"residual 0 kept in {worse + 1} and cancels it, equal dropped in {again}, "
+                          f"worse dropped in {repeat}")
     for muon in rivals:
         found = case.results[muon.completion[0]].candidates[0]
         check(len(found) == 2 and found[0].residual > found[1].residual, "ghost: no worse candidate in the group below")
         check(case.segment(muon, 0) is found[1] and case.matched(muon), "ghost: upper group lost")
         case.notes.append(f"groups {found[0].group} and {found[1].group} in {muon.completion[0]}, "
                           f"residuals {found[0].residual} and {found[1].residual}, upper kept")
+
+    # Check the follower, which only the cancelled segment could have dropped
+    segment = case.results[follower].segments[0]
+    check(segment is not None and segment.residual == 2, "ghost: follower dropped")
+    word = case.results[follower + LATENCY].track_word
+    check(word >> 15 and not word & 1, f"ghost: follower word {word:04x}")
+    case.notes.append(f"follower on the noise wire kept in {follower}, word {word:04x} in {follower + LATENCY}")
+
+    # Check the cancels at the track port
+    for label, superlayer, muon, worse, reported in cancels:
+        better = muon.completion[superlayer]
+        worse_segment = case.results[worse].segments[superlayer]
+        better_segment = case.results[better].segments[superlayer]
+        check(worse_segment is not None and worse_segment.residual == 2, f"ghost: {label}: worse candidate not kept")
+        check(better_segment is not None and better_segment.residual == 0, f"ghost: {label}: better candidate not kept")
+        check(case.results[better].cancels[superlayer] == (worse_segment,), f"ghost: {label}: worse segment not cancelled")
+        true_word = case.results[better + LATENCY].track_word
+        check(true_word >> 15 and true_word & 1 and true_word >> 13 & 3 == 1,
+              f"ghost: {label}: better track word {true_word:04x}")
+        completed = max(worse, muon.completion[1 - superlayer])
+        if completed >= better:
+            check(muon.batch == better, f"ghost: {label}: batch")
+            case.notes.append(f"{label}: worse in {worse}, better in {better}, one pair in batch {better}, "
+                              f"word {true_word:04x}")
+            continue
+        reach = better - completed
+        worse_track = case.results[completed + LATENCY].track
+        check(worse_track is not None and worse_track.walks[0][superlayer] is worse_segment,
+              f"ghost: {label}: worse segment did not pair in batch {completed}")
+        if not reported:
+            check(worse_track.word == 0 and worse_track.cancelled == 1,
+                  f"ghost: {label}: word {worse_track.word:04x} not cancelled")
+        else:
+            check(worse_track.word >> 15 and not worse_track.word & 1 and worse_track.cancelled == 0,
+                  f"ghost: {label}: word {worse_track.word:04x} of the worse pair missing")
+        case.notes.append(f"{label}: worse in {worse}, pair in batch {completed}, better in {better} ({reach} after), "
+                          f"words {worse_track.word:04x} in {completed + LATENCY} and {true_word:04x} in {better + LATENCY}")
     return case
 
 

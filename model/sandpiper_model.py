@@ -24,6 +24,7 @@ ORIGIN_TOLERANCE = 3
 KEPT_PAIRS = 3
 LATENCY = 10
 VISIBLE_AHEAD = 2
+CANCEL_AHEAD = 5
 
 HEADER_CODE = 0xA
 TARGET_TEMPLATES_A = 0
@@ -78,6 +79,7 @@ class Candidate:
     quality: int
     origin: int
     wires: tuple
+    cancelled: int = None
 
 
 @dataclass
@@ -98,6 +100,8 @@ class Track:
     rank: int = -1
     entry: int = -1
     first_entry: int = -1
+    walks: list = field(default_factory=list)
+    cancelled: int = 0
 
 
 @dataclass
@@ -114,6 +118,7 @@ class CrossingResult:
     candidates: tuple = ((), ())
     ghost_drops: tuple = (0, 0)
     accepted_hits: tuple = (None, None)
+    cancels: tuple = ((), ())
 
 
 class Tables:
@@ -322,22 +327,32 @@ class WireArbiter:
     def __init__(self):
         self.history = {}
         self.drops = 0
+        self.cancelled = []
 
     def step(self, crossing, candidates):
         self.history.pop(crossing - HISTORY - 1, None)
+        self.cancelled = []
         if not candidates:
             return None
         best = min(candidates, key=lambda candidate: (candidate.residual, candidate.group))
 
-        # Drop a ghost of an earlier survivor that fits as well or better
+        # Find the earlier survivors on a shared wire
+        shared = []
         for past in range(crossing - HISTORY, crossing):
             survivor = self.history.get(past)
-            if survivor is None or survivor.residual > best.residual:
-                continue
-            if any(survivor.wires[layer] == best.wires[layer] for layer in range(LAYERS)):
-                self.drops += 1
-                return None
+            if survivor is not None and any(survivor.wires[layer] == best.wires[layer] for layer in range(LAYERS)):
+                shared.append(past)
 
+        # Drop a ghost of one that fits as well or better
+        if any(self.history[past].residual <= best.residual for past in shared):
+            self.drops += 1
+            return None
+
+        # Cancel the others, which all fit worse
+        for past in shared:
+            survivor = self.history.pop(past)
+            survivor.cancelled = crossing
+            self.cancelled.append(survivor)
         self.history[crossing] = best
         return best
 
@@ -349,6 +364,10 @@ class PairUnit:
     def step(self, crossing, segment_a, segment_b, position_tolerance, slope_tolerance):
         for held in self.held:
             held.pop(crossing - HOLD - 1, None)
+
+            # Batch h' still pairs a segment cancelled in h', and the launch removes those pairs
+            for past in [past for past, segment in held.items() if segment.cancelled not in (None, crossing)]:
+                del held[past]
 
         # Collect the candidates in index order
         offered = []
@@ -408,9 +427,31 @@ class Extrapolator:
         batch = self.pending.pop(crossing - VISIBLE_AHEAD, None)
         if batch is None:
             return
-        track = Track(batch.crossing, batch.offered, len(batch.pairs), False, len(batch.pairs) << 13)
-        for rank, (inner, outer) in enumerate(batch.pairs):
+        track = Track(batch.crossing, batch.offered, len(batch.pairs), False, 0)
+        for inner, outer in batch.pairs:
             entry, first = self.walk(batch, inner, outer, nc_buffer, tables, crossing)
+            track.walks.append((inner, outer, entry, first))
+        self.tracks[batch.crossing] = track
+
+    def launch(self, crossing):
+        """Track word of the batch one latency back, without the pairs cancelled in time"""
+        track = self.tracks.pop(crossing - LATENCY, None)
+        if track is None:
+            return None
+
+        # A cancel decided up to CANCEL_AHEAD crossings after the batch removes its pairs
+        def cancelled(segment):
+            return segment.cancelled is not None and segment.cancelled <= track.batch + CANCEL_AHEAD
+
+        kept = [rank for rank, (inner, outer, _, _) in enumerate(track.walks)
+                if not cancelled(inner) and not cancelled(outer)]
+        track.cancelled = len(track.walks) - len(kept)
+        track.pairs = len(kept)
+        track.word = len(kept) << 13
+
+        # Report the lowest-rank matched pair that is left
+        for rank in kept:
+            inner, outer, entry, first = track.walks[rank]
             if entry is None:
                 continue
             both_best = inner.quality == 3 and outer.quality == 3
@@ -420,7 +461,7 @@ class Extrapolator:
             track.first_entry = first
             track.word |= 0x8000 | (outer.position & 0xFF) << 5 | (outer.slope & 0xF) << 1 | both_best
             break
-        self.tracks[batch.crossing] = track
+        return track
 
     def walk(self, batch, inner, outer, nc_buffer, tables, crossing):
         """Entry of the matching next-chamber segment or None, and the first entry read"""
@@ -505,6 +546,7 @@ class SandpiperModel:
         candidates = []
         drops = []
         accepted = []
+        cancels = []
         for superlayer, word in enumerate((hit_a, hit_b)):
             new_hit = self.align[superlayer].step(crossing, word, accept)
             row = None
@@ -514,6 +556,7 @@ class SandpiperModel:
             before = self.arbiter[superlayer].drops
             segments.append(self.arbiter[superlayer].step(crossing, found))
             drops.append(self.arbiter[superlayer].drops - before)
+            cancels.append(tuple(self.arbiter[superlayer].cancelled))
             candidates.append(found)
             accepted.append(new_hit)
 
@@ -526,12 +569,12 @@ class SandpiperModel:
         self.extrapolator.step(crossing, self.nc, self.tables)
 
         # Send the word of the batch one latency back
-        track = self.extrapolator.tracks.pop(crossing - LATENCY, None)
+        track = self.extrapolator.launch(crossing)
         cfg.commit()
         word = track.word if track else 0
         offered = track.offered if track else 0
         pairs = track.pairs if track else 0
         return CrossingResult(
             crossing, True, word, True, offered, pairs, cfg.drop_count, track,
-            tuple(segments), tuple(candidates), tuple(drops), tuple(accepted),
+            tuple(segments), tuple(candidates), tuple(drops), tuple(accepted), tuple(cancels),
         )

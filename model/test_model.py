@@ -153,3 +153,74 @@ def test_table_write_while_running_is_dropped_and_counted():
     assert results[-1].drop_count == 1
     assert bench.model.tables.windows[0] == tuple(window(-2, 2))
     assert [word >> 15 for _, word in bench.words()] == [1]
+
+
+def candidate(residual, wires, group=5):
+    return model.Candidate(group, 0, 2 * group, 0, residual, 3 if residual <= 1 else 2, 0, wires)
+
+
+def test_later_better_candidate_cancels_earlier_survivor():
+    arbiter = model.WireArbiter()
+    worse = candidate(2, (5, 6, 5, 6))
+    assert arbiter.step(100, [worse]) is worse
+    better = candidate(0, (6, 6, 6, 6), group=6)
+    assert arbiter.step(103, [better]) is better
+    assert arbiter.cancelled == [worse] and worse.cancelled == 103
+    assert 100 not in arbiter.history and arbiter.history[103] is better
+
+    # The cancelled segment no longer drops a later candidate on its own wires
+    later = candidate(2, (5, 7, 5, 7))
+    assert arbiter.step(104, [later]) is later
+    assert arbiter.drops == 0
+
+
+def test_equal_later_candidate_is_dropped_and_cancels_nothing():
+    arbiter = model.WireArbiter()
+    first = candidate(1, (5, 5, 5, 5))
+    arbiter.step(100, [first])
+    assert arbiter.step(101, [candidate(1, (5, 6, 6, 6))]) is None
+    assert arbiter.drops == 1 and arbiter.cancelled == [] and first.cancelled is None
+
+
+def test_candidate_beaten_by_one_survivor_cancels_no_other():
+    arbiter = model.WireArbiter()
+    good = candidate(0, (5, 5, 5, 5))
+    poor = candidate(3, (8, 8, 8, 8), group=8)
+    arbiter.step(100, [good])
+    arbiter.step(101, [poor])
+    assert arbiter.step(102, [candidate(1, (5, 8, 9, 9))]) is None
+    assert poor.cancelled is None and arbiter.history[101] is poor
+
+
+def test_survivor_sixteen_crossings_back_is_not_cancelled():
+    arbiter = model.WireArbiter()
+    old = candidate(2, (5, 5, 5, 5))
+    arbiter.step(100, [old])
+    assert arbiter.step(116, [candidate(0, (5, 5, 5, 5))]) is not None
+    assert old.cancelled is None
+
+
+def test_cancelled_segment_leaves_pairing_after_its_cancel():
+    pair = model.PairUnit()
+    inner = candidate(2, (5, 5, 5, 5))
+    outer = candidate(0, (5, 5, 5, 5))
+    assert len(pair.step(100, inner, None, 4, 2).pairs) == 0
+    inner.cancelled = 102
+    assert len(pair.step(102, None, outer, 4, 2).pairs) == 1
+    assert len(pair.step(103, None, outer, 4, 2).pairs) == 0
+
+
+def test_cancel_reaches_a_word_up_to_five_crossings_after_its_batch():
+    for delay, expected in ((1, 0), (5, 0), (6, 1)):
+        extrapolator = model.Extrapolator()
+        inner = candidate(2, (5, 5, 5, 5))
+        outer = candidate(0, (5, 5, 5, 5))
+        other = candidate(0, (9, 9, 9, 9), group=9)
+        track = model.Track(200, 2, 2, False, 0)
+        track.walks = [(inner, outer, 203, 203), (other, outer, None, 203)]
+        extrapolator.tracks[200] = track
+        inner.cancelled = 200 + delay
+        word = extrapolator.launch(200 + model.LATENCY).word
+        print("cancel", delay, "after the batch, word", f"{word:04x}")
+        assert word >> 15 == expected
+        assert word >> 13 & 3 == 1 + expected

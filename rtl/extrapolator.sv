@@ -12,7 +12,6 @@ module extrapolator (
 
   // pairs of one batch
   input  logic [8:0]      pair_crossing,
-  input  logic [1:0]      pair_count,
   input  logic [2:0]      pair_valid,
   input  logic [2:0][7:0] pair_position_b,
   input  logic [2:0][3:0] pair_slope_a,
@@ -36,7 +35,6 @@ module extrapolator (
 
   // one result per cycle, rank 0 to 2
   output logic [1:0]      result_rank,
-  output logic [1:0]      result_count,
   output logic            result_matched,
   output logic [7:0]      result_position,
   output logic [3:0]      result_slope,
@@ -49,7 +47,6 @@ module extrapolator (
   typedef struct packed {
     logic       valid;
     logic [1:0] rank;
-    logic [1:0] count;
     logic [7:0] position;
     logic [3:0] slope;
     logic       quality;
@@ -150,7 +147,6 @@ module extrapolator (
     end else begin
       stage_a.valid        <= pair_valid[rank];
       stage_a.rank         <= rank;
-      stage_a.count        <= pair_count;
       stage_a.position     <= position_b;
       stage_a.slope        <= pair_slope_b[rank];
       stage_a.quality      <= pair_quality[rank];
@@ -270,14 +266,12 @@ module extrapolator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_rank     <= 2'd0;
-      result_count    <= 2'd0;
       result_matched  <= 1'b0;
       result_position <= 8'd0;
       result_slope    <= 4'd0;
       result_quality  <= 1'b0;
     end else begin
       result_rank     <= stage_f.rank;
-      result_count    <= stage_f.count;
       result_matched  <= stage_f.valid && (stage_f_matched || second_matched);
       result_position <= stage_f.position;
       result_slope    <= stage_f.slope;

@@ -15,6 +15,7 @@ module pair_unit (
   input  logic [3:0]      seg_slope_a,
   input  logic [1:0]      seg_quality_a,
   input  logic [4:0]      seg_origin_a,
+  input  logic [15:1]     seg_cancel_a,
 
   // outer superlayer segment
   input  logic            seg_valid_b,
@@ -22,35 +23,42 @@ module pair_unit (
   input  logic [3:0]      seg_slope_b,
   input  logic [1:0]      seg_quality_b,
   input  logic [4:0]      seg_origin_b,
+  input  logic [15:1]     seg_cancel_b,
 
   // best three pairs, rank 0 first
   output logic [8:0]      pair_crossing,
-  output logic [1:0]      pair_count,
   output logic [2:0]      pair_valid,
   output logic [2:0][7:0] pair_position_b,
   output logic [2:0][3:0] pair_slope_a,
   output logic [2:0][3:0] pair_slope_b,
   output logic [2:0][4:0] pair_origin,
-  output logic [2:0]      pair_quality
+  output logic [2:0]      pair_quality,
+
+  // pairs of the batch three crossings older that are still alive
+  output logic [2:0]      pair_keep
 );
 
   localparam int SLOTS = 11;
   localparam int HELD  = 15;
   localparam int DEPTH = 17;
+  localparam int RECORD = HELD + 5;
 
   // Held segments; entry k holds the survivor of k crossings before the batch in
-  // the pipe. Two entries past HELD stay for the field fetch one crossing later.
-  logic [HELD:1]        held_valid_a;
+  // the pipe. Two entries past HELD stay for the field fetch one crossing later,
+  // and the valid bits stay five past it, until the batch of the oldest pair launches.
+  logic [RECORD:1]      held_valid_a;
   logic [HELD:1][7:0]   held_position_a;
   logic [DEPTH:1][3:0]  held_slope_a;
   logic [DEPTH:1][4:0]  held_origin_a;
   logic [DEPTH:1]       held_quality_a;
-  logic [HELD:1]        held_valid_b;
+  logic [RECORD:1]      held_valid_b;
   logic [DEPTH:1][7:0]  held_position_b;
   logic [DEPTH:1][3:0]  held_slope_b;
   logic [DEPTH:1][4:0]  held_origin_b;
   logic [DEPTH:1]       held_quality_b;
   logic                 held_clk;
+  logic [RECORD:1]      alive_a;
+  logic [RECORD:1]      alive_b;
 
   // Candidate operands for each group and slot
   logic [2:0][SLOTS-1:0]      operand_valid;
@@ -89,6 +97,11 @@ module pair_unit (
     end
   end
 
+  // Drop the held segments that a later one cancels in this crossing. Batch h' has
+  // already paired them by then, and the launch check removes those pairs.
+  assign alive_a = held_valid_a & ~{(RECORD - HELD)'(0), seg_cancel_a};
+  assign alive_b = held_valid_b & ~{(RECORD - HELD)'(0), seg_cancel_b};
+
   // Shift the held store once per crossing
   clock_gate u_held_gate (
     .clk         (clk),
@@ -110,12 +123,12 @@ module pair_unit (
       held_origin_b   <= '0;
       held_quality_b  <= '0;
     end else begin
-      held_valid_a    <= {held_valid_a[HELD-1:1], seg_valid_a};
+      held_valid_a    <= {alive_a[RECORD-1:1], seg_valid_a};
       held_position_a <= {held_position_a[HELD-1:1], seg_position_a};
       held_slope_a    <= {held_slope_a[DEPTH-1:1], seg_slope_a};
       held_origin_a   <= {held_origin_a[DEPTH-1:1], seg_origin_a};
       held_quality_a  <= {held_quality_a[DEPTH-1:1], seg_quality_a == 2'd3};
-      held_valid_b    <= {held_valid_b[HELD-1:1], seg_valid_b};
+      held_valid_b    <= {alive_b[RECORD-1:1], seg_valid_b};
       held_position_b <= {held_position_b[DEPTH-1:1], seg_position_b};
       held_slope_b    <= {held_slope_b[DEPTH-1:1], seg_slope_b};
       held_origin_b   <= {held_origin_b[DEPTH-1:1], seg_origin_b};
@@ -409,7 +422,6 @@ module pair_unit (
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_crossing   <= 9'd0;
-      pair_count      <= 2'd0;
       pair_valid      <= '0;
       pair_position_b <= '0;
       pair_slope_a    <= '0;
@@ -418,7 +430,6 @@ module pair_unit (
       pair_quality    <= '0;
     end else begin
       pair_crossing <= crossing - 9'd6;
-      pair_count    <= 2'(best_valid[0]) + 2'(best_valid[1]) + 2'(best_valid[2]);
       pair_valid    <= best_valid;
       for (int r = 0; r < 3; r++) begin
         pair_position_b[r] <= fetch_position_b[r];
@@ -427,6 +438,48 @@ module pair_unit (
         pair_origin[r]     <= fetch_a_earlier[r] ? fetch_origin_a[r] : fetch_origin_b[r];
         pair_quality[r]    <= fetch_quality_a[r] && fetch_quality_b[r];
       end
+    end
+  end
+
+  // Follow each batch's pair indices until its word launches
+  logic [2:0][2:0][4:0] flight_index;
+  logic [1:0][2:0]      flight_valid;
+  logic [2:0]           keep_a;
+  logic [2:0]           keep_b;
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_index <= '0;
+      flight_valid <= '0;
+    end else begin
+      flight_index <= {flight_index[1:0], best_index};
+      flight_valid <= {flight_valid[0], pair_valid};
+    end
+  end
+
+  // Look up both segments of every pair of the batch nine crossings back. Entry 5
+  // holds that batch's new segments now, and this crossing's cancels are the last
+  // that can reach its word.
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      keep_a[r] = alive_a[5];
+      keep_b[r] = alive_b[5];
+      for (int k = 1; k <= HELD; k++) begin
+        if (flight_index[2][r] == 5'(k)) begin
+          keep_b[r] = alive_b[k+5];
+        end
+        if (flight_index[2][r] == 5'(k + HELD)) begin
+          keep_a[r] = alive_a[k+5];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_keep <= '0;
+    end else begin
+      pair_keep <= flight_valid[1] & keep_a & keep_b;
     end
   end
 

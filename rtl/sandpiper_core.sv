@@ -72,6 +72,7 @@ module sandpiper_core #(
   logic [1:0]   seg_quality_a;
   logic [4:0]   seg_residual_a;
   logic [4:0]   seg_origin_a;
+  logic [15:1]  seg_cancel_a;
 
   // Superlayer B
   logic         tpl_fetch_b;
@@ -99,16 +100,17 @@ module sandpiper_core #(
   logic [1:0]   seg_quality_b;
   logic [4:0]   seg_residual_b;
   logic [4:0]   seg_origin_b;
+  logic [15:1]  seg_cancel_b;
 
   // Pairs, windows, next-chamber reads and results
   logic [8:0]       pair_crossing;
-  logic [1:0]       pair_count;
   logic [2:0]       pair_valid;
   logic [2:0][7:0]  pair_position_b;
   logic [2:0][3:0]  pair_slope_a;
   logic [2:0][3:0]  pair_slope_b;
   logic [2:0][4:0]  pair_origin;
   logic [2:0]       pair_quality;
+  logic [2:0]       pair_keep;
   logic             window_read;
   logic [8:0]       window_entry;
   logic [15:0]      window_low;
@@ -120,7 +122,6 @@ module sandpiper_core #(
   logic [8:0]       nc_entry_1;
   logic [16:0]      nc_data_1;
   logic [1:0]       result_rank;
-  logic [1:0]       result_count;
   logic             result_matched;
   logic [7:0]       result_position;
   logic [3:0]       result_slope;
@@ -288,7 +289,8 @@ module sandpiper_core #(
     .seg_slope     (seg_slope_a),
     .seg_quality   (seg_quality_a),
     .seg_residual  (seg_residual_a),
-    .seg_origin    (seg_origin_a)
+    .seg_origin    (seg_origin_a),
+    .seg_cancel    (seg_cancel_a)
   );
 
   // Superlayer B: capture, templates, match and arbitration
@@ -382,7 +384,8 @@ module sandpiper_core #(
     .seg_slope     (seg_slope_b),
     .seg_quality   (seg_quality_b),
     .seg_residual  (seg_residual_b),
-    .seg_origin    (seg_origin_b)
+    .seg_origin    (seg_origin_b),
+    .seg_cancel    (seg_cancel_b)
   );
 
   // Pair the superlayers
@@ -399,19 +402,21 @@ module sandpiper_core #(
     .seg_slope_a       (seg_slope_a),
     .seg_quality_a     (seg_quality_a),
     .seg_origin_a      (seg_origin_a),
+    .seg_cancel_a      (seg_cancel_a),
     .seg_valid_b       (seg_valid_b),
     .seg_position_b    (seg_position_b),
     .seg_slope_b       (seg_slope_b),
     .seg_quality_b     (seg_quality_b),
     .seg_origin_b      (seg_origin_b),
+    .seg_cancel_b      (seg_cancel_b),
     .pair_crossing     (pair_crossing),
-    .pair_count        (pair_count),
     .pair_valid        (pair_valid),
     .pair_position_b   (pair_position_b),
     .pair_slope_a      (pair_slope_a),
     .pair_slope_b      (pair_slope_b),
     .pair_origin       (pair_origin),
-    .pair_quality      (pair_quality)
+    .pair_quality      (pair_quality),
+    .pair_keep         (pair_keep)
   );
 
   // Extrapolate into the next chamber
@@ -425,7 +430,6 @@ module sandpiper_core #(
     .run             (run),
     .nc_lag          (nc_lag),
     .pair_crossing   (pair_crossing),
-    .pair_count      (pair_count),
     .pair_valid      (pair_valid),
     .pair_position_b (pair_position_b),
     .pair_slope_a    (pair_slope_a),
@@ -443,7 +447,6 @@ module sandpiper_core #(
     .nc_entry_1      (nc_entry_1),
     .nc_data_1       (nc_data_1),
     .result_rank     (result_rank),
-    .result_count    (result_count),
     .result_matched  (result_matched),
     .result_position (result_position),
     .result_slope    (result_slope),
@@ -507,11 +510,11 @@ module sandpiper_core #(
     .locked          (locked),
     .test_mode       (test_mode),
     .result_rank     (result_rank),
-    .result_count    (result_count),
     .result_matched  (result_matched),
     .result_position (result_position),
     .result_slope    (result_slope),
     .result_quality  (result_quality),
+    .pair_keep       (pair_keep),
     .trk_out         (trk_out)
   );
 

@@ -9,46 +9,50 @@ module track_out (
 
   // extrapolator results
   input  logic [1:0]  result_rank,
-  input  logic [1:0]  result_count,
   input  logic        result_matched,
   input  logic [7:0]  result_position,
   input  logic [3:0]  result_slope,
   input  logic        result_quality,
 
+  // pairs of the launching batch that no cancel removed
+  input  logic [2:0]  pair_keep,
+
   output logic [15:0] trk_out
 );
 
-  logic        best_matched;
-  logic [1:0]  best_count;
-  logic [7:0]  best_position;
-  logic [3:0]  best_slope;
-  logic        best_quality;
-  logic        take_result;
-  logic        launch;
-  logic [15:0] track_word;
-  logic        launch_last;
-  logic [15:0] track_word_last;
-  logic [7:0]  scan_in_tie;
-  logic [7:0]  scan_out;
+  logic [2:0]       rank_matched;
+  logic [2:0][7:0]  rank_position;
+  logic [2:0][3:0]  rank_slope;
+  logic [2:0]       rank_quality;
+  logic [2:0]       report;
+  logic [1:0]       report_rank;
+  logic [1:0]       keep_count;
+  logic             launch;
+  logic [15:0]      track_word;
+  logic             launch_last;
+  logic [15:0]      track_word_last;
+  logic [7:0]       scan_in_tie;
+  logic [7:0]       scan_out;
 
-  // Keep the lowest-rank matched pair of the batch
-  assign take_result = (result_rank == 2'd0) || (!best_matched && result_matched);
-
+  // Hold every rank's result until the launch, since a cancel can still remove rank 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_matched  <= 1'b0;
-      best_count    <= 2'd0;
-      best_position <= 8'd0;
-      best_slope    <= 4'd0;
-      best_quality  <= 1'b0;
-    end else if (take_result) begin
-      best_matched  <= result_matched;
-      best_count    <= result_count;
-      best_position <= result_matched ? result_position : 8'd0;
-      best_slope    <= result_matched ? result_slope : 4'd0;
-      best_quality  <= result_matched && result_quality;
+      rank_matched  <= '0;
+      rank_position <= '0;
+      rank_slope    <= '0;
+      rank_quality  <= '0;
+    end else begin
+      rank_matched[result_rank]  <= result_matched;
+      rank_position[result_rank] <= result_position;
+      rank_slope[result_rank]    <= result_slope;
+      rank_quality[result_rank]  <= result_quality;
     end
   end
+
+  // Report the lowest-rank matched pair that is kept, and count the kept pairs
+  assign report = rank_matched & pair_keep;
+  assign report_rank = report[0] ? 2'd0 : (report[1] ? 2'd1 : 2'd2);
+  assign keep_count = 2'(pair_keep[0]) + 2'(pair_keep[1]) + 2'(pair_keep[2]);
 
   // Launch at the edge that starts the crossing
   assign launch = locked && (phase == 2'd2);
@@ -57,7 +61,12 @@ module track_out (
     if (!rst_n) begin
       track_word <= 16'd0;
     end else if (launch) begin
-      track_word <= {best_matched, best_count, best_position, best_slope, best_quality};
+      track_word <= {|report, keep_count, 13'd0};
+      if (|report) begin
+        track_word[12:5] <= rank_position[report_rank];
+        track_word[4:1]  <= rank_slope[report_rank];
+        track_word[0]    <= rank_quality[report_rank];
+      end
     end
   end
 

@@ -21,7 +21,8 @@ module wire_arbiter (
   output logic [3:0] seg_slope,
   output logic [1:0] seg_quality,
   output logic [4:0] seg_residual,
-  output logic [4:0] seg_origin
+  output logic [4:0] seg_origin,
+  output logic [15:1] seg_cancel
 );
 
   localparam int DEPTH = 16;
@@ -29,7 +30,8 @@ module wire_arbiter (
   logic [6:0]       cand_group;
   logic [6:0]       cand_next_group;
   logic [3:0][6:0]  cand_wires;
-  logic [DEPTH-1:0] shares;
+  logic [DEPTH-1:0] cand_shared;
+  logic [DEPTH-1:0] cand_beaten;
   logic             cand_ghost;
   logic             cand_better;
 
@@ -41,6 +43,7 @@ module wire_arbiter (
   logic [1:0]       best_quality;
   logic [4:0]       best_origin;
   logic [3:0]       best_select;
+  logic [DEPTH-1:0] best_shared;
 
   logic             pick_valid;
   logic             pick_ghost;
@@ -50,10 +53,13 @@ module wire_arbiter (
   logic [1:0]       pick_quality;
   logic [4:0]       pick_origin;
   logic [3:0]       pick_select;
+  logic [DEPTH-1:0] pick_shared;
   logic [6:0]       pick_group;
   logic [6:0]       pick_next_group;
   logic [3:0][6:0]  pick_wires;
   logic             survive;
+  logic [DEPTH-1:0] cancel_now;
+  logic [DEPTH-1:0] cancel;
 
   logic [3:0]                  slot;
   logic [DEPTH-1:0]            slot_select;
@@ -71,17 +77,18 @@ module wire_arbiter (
     assign cand_wires[l] = cand_select[l] ? cand_next_group : cand_group;
   end
 
-  // Look for an earlier survivor on a shared wire that aligns at least as well.
+  // Find the earlier survivors on a shared wire and those that align at least as well.
   // The slot about to be written holds the crossing sixteen back and is skipped.
   for (genvar e = 0; e < DEPTH; e++) begin : g_shares
     logic [3:0] same_wire;
     for (genvar l = 0; l < 4; l++) begin : g_layer
       assign same_wire[l] = (history_wires[e][l] == cand_wires[l]);
     end
-    assign shares[e] = history_valid[e] & !slot_select[e] & (|same_wire) & (history_residual[e] <= cand_residual);
+    assign cand_shared[e] = history_valid[e] & !slot_select[e] & (|same_wire);
+    assign cand_beaten[e] = cand_shared[e] & (history_residual[e] <= cand_residual);
   end
 
-  assign cand_ghost = |shares;
+  assign cand_ghost = |cand_beaten;
 
   // Keep the lowest residual of the crossing, ties to the lower group
   assign cand_better = cand_valid & (!best_valid | (cand_residual < best_residual) | ((cand_residual == best_residual) & (cand_group < best_position[7:1])));
@@ -94,6 +101,7 @@ module wire_arbiter (
   assign pick_quality = cand_better ? cand_quality : best_quality;
   assign pick_origin = cand_better ? cand_origin : best_origin;
   assign pick_select = cand_better ? cand_select : best_select;
+  assign pick_shared = cand_better ? cand_shared : best_shared;
 
   // Restart the search with slot 0 of each crossing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,6 +114,7 @@ module wire_arbiter (
       best_quality <= '0;
       best_origin <= '0;
       best_select <= '0;
+      best_shared <= '0;
     end else if (phase == 2'd0) begin
       best_valid <= cand_valid;
       best_ghost <= cand_ghost;
@@ -115,6 +124,7 @@ module wire_arbiter (
       best_quality <= cand_quality;
       best_origin <= cand_origin;
       best_select <= cand_select;
+      best_shared <= cand_shared;
     end else begin
       best_valid <= pick_valid;
       best_ghost <= pick_ghost;
@@ -124,10 +134,13 @@ module wire_arbiter (
       best_quality <= pick_quality;
       best_origin <= pick_origin;
       best_select <= pick_select;
+      best_shared <= pick_shared;
     end
   end
 
+  // A survivor has no equal or better on a shared wire, so it cancels every survivor there
   assign survive = pick_valid & !pick_ghost;
+  assign cancel_now = survive ? pick_shared : '0;
 
   // Hold the survivor for the whole of the next crossing
   clock_gate u_output_gate (
@@ -145,6 +158,7 @@ module wire_arbiter (
       seg_quality <= '0;
       seg_residual <= '0;
       seg_origin <= '0;
+      cancel <= '0;
     end else begin
       seg_valid <= survive;
       seg_position <= pick_position;
@@ -152,6 +166,7 @@ module wire_arbiter (
       seg_quality <= pick_quality;
       seg_residual <= pick_residual;
       seg_origin <= pick_origin;
+      cancel <= cancel_now;
     end
   end
 
@@ -165,6 +180,13 @@ module wire_arbiter (
   end
 
   assign slot_select = DEPTH'(1) << slot;
+
+  // Give the cancels by age. The slot has stepped on since they were found, so the
+  // survivor k crossings back sits k + 1 slots behind it. The rotation follows the
+  // registers to keep it off the candidate path.
+  for (genvar k = 1; k < DEPTH; k++) begin : g_cancel_age
+    assign seg_cancel[k] = cancel[4'(slot - 4'(k + 1))];
+  end
 
   // Record the survivor, or an empty entry, in the slot of this crossing
   assign pick_group = pick_position[7:1];
@@ -188,13 +210,22 @@ module wire_arbiter (
 
     always_ff @(posedge history_clk[e] or negedge rst_n) begin
       if (!rst_n) begin
-        entry_valid <= 1'b0;
         entry_wires <= '0;
         entry_residual <= '0;
       end else begin
-        entry_valid <= survive;
         entry_wires <= pick_wires;
         entry_residual <= pick_residual;
+      end
+    end
+
+    // Clear a cancelled survivor at the same edge, before the next crossing's check
+    always_ff @(posedge output_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid <= 1'b0;
+      end else if (slot_select[e]) begin
+        entry_valid <= survive;
+      end else if (cancel_now[e]) begin
+        entry_valid <= 1'b0;
       end
     end
 
