@@ -142,7 +142,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 94 [format "%d cells of superlayer B (%.0f um2) fenced between y = %.1f and %.1f um, after %d passes" \
   $fenced [expr {$fenced_area / 1e6}] [$block dbuToMicrons $band_bottom] [$block dbuToMicrons $band_top] $pass]
 
-global_placement -density 0.6 -routability_driven
+# Pad every cell by one site on each side while placing globally
+# Without it the rows beside the template SRAM pins filled to 85-93% once
+# repair and the tree had added their cells, and global routing detoured
+# nets there up to ten times their length (trial of commit e4ffbb2). The
+# padding spreads the logic before those cells arrive and is dropped again
+# for legalization.
+global_placement -density 0.6 -routability_driven -pad_left 1 -pad_right 1
 
 # Release the fence
 odb::dbGroup_destroy $group
