@@ -152,6 +152,15 @@ Area is the standard-cell area of the last database.
      - 0
      - not reached
      - 1.46
+   * - route-18
+     - ``e4ffbb2``
+     - global route (detailed route stopped)
+     - -4.55 (global routes)
+     - -162.1
+     - 0.12
+     - 0
+     - not reached
+     - 1.60
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
 one that did not.
@@ -179,4 +188,5 @@ Records:
    route_15
    clock_gates_12e
    fence
+   clock_skew
    lockups
