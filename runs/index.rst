@@ -189,4 +189,5 @@ Records:
    clock_gates_12e
    fence
    clock_skew
+   route_18
    lockups
