@@ -168,10 +168,32 @@ one that did not.
 RTL freeze
 ----------
 
-The RTL and the testbench are frozen at commit ``9e58f63``, the last change
-to ``rtl/``, ``tb/sandpiper_tb.sv`` and ``design.json``. Every run from
-place-12b on uses that RTL. A later RTL change needs a reason from a report,
-a review or a failing test, and is recorded here.
+The RTL is frozen at commit ``9f42267``. Runs from place-12b to route-17
+used the earlier freeze at ``9e58f63``. The RTL changed once since, in one
+batch, each change with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``a32e72b``
+     - one copy of the template row for each group of three tiles
+     - sign-off setup in route-15: -1.37 ns on 732 endpoints, from the
+       bank-wide ``tpl_expected`` into every tile
+   * - ``9f42267``
+     - a later, better segment cancels an earlier, worse one that shares a
+       wire, with its pairs
+     - design review S4, the last open row
+
+After the batch the bench (12 runs, with the BIST fault run of ``97a7297``),
+the model tests, the case check, the four-state simulation, coverage and
+mutants passed at ``9f42267``. The mutant survivors are the quality 1
+versus 2 compare in ``match_cell`` and the window read enable during
+writes, which no named port or register can show (see the test plan in
+the production test document). A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded here.
 
 Records:
 

@@ -22,7 +22,7 @@ still fails at the slow corner (-1.37 ns), as do hold in shift and capture
 (-0.12 ns), pin slew and capacitance, Metal2 coverage in four 800 um
 windows (M2Fil.h), and the project's clock skew check at the slow corner
 (0.716 ns against 0.6 ns). LVS, routing, antennas, the sign-off clock
-check, the grid and IR drop pass. The RTL is frozen at commit `9e58f63`.
+check, the grid and IR drop pass. The RTL is frozen at commit `9f42267`.
 
 ## Targets and results
 
