@@ -114,6 +114,81 @@ foreach clock {clk tck} {
   }
 }
 
+# Report clk's registers by branch and clock gate
+# Each register is traced up to its branch buffer, and the first clock gate
+# on the way names its group, with the copies of a cloned gate taken together.
+proc trace_sink {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  set gate ""
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver [$driver getInst]
+    if {[regexp {^clk_(branch|gates)_[a-z]{2}_buf$} [$driver getName]]} {
+      return [list [$driver getName] $gate]
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      if {$gate eq ""} {
+        set gate [regsub {_clone_[0-9]+$} [$driver getName] ""]
+      }
+      set input [$driver findITerm CLK]
+    } else {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list "(no branch)" $gate]
+}
+lassign [clock_sinks clk] registers macros
+set branches [dict create]
+set gates [dict create]
+set bins [dict create]
+set bin_width 0.05
+foreach pin $registers {
+  set arrival [insertion $pin]
+  lassign [trace_sink $pin] branch gate
+  dict lappend branches [list $branch [expr {$gate eq "" ? "free" : "gated"}]] $arrival
+  if {$gate ne ""} {
+    dict lappend gates $gate $arrival
+  }
+  dict incr bins [expr {int(floor($arrival / $bin_width))}]
+}
+proc spread_values {values} {
+  return [list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]]
+}
+proc group_line {label values} {
+  lassign [spread_values $values] low mean high
+  return [format "%-58s %5d registers  min %.3f mean %.3f max %.3f ns" $label [llength $values] $low $mean $high]
+}
+foreach key [lsort [dict keys $branches]] {
+  puts "clock_report: branch [group_line [join $key " "] [dict get $branches $key]]"
+}
+set gate_means {}
+dict for {gate values} $gates {
+  lappend gate_means [list $gate [lindex [spread_values $values] 1]]
+}
+set gate_means [lsort -real -index 1 $gate_means]
+if {[llength $gate_means] > 12} {
+  set gate_means [concat [lrange $gate_means 0 5] [lrange $gate_means end-5 end]]
+}
+foreach entry $gate_means {
+  set gate [lindex $entry 0]
+  puts "clock_report: gate   [group_line $gate [dict get $gates $gate]]"
+}
+set largest [tcl::mathfunc::max {*}[dict values $bins]]
+foreach bin [lsort -integer [dict keys $bins]] {
+  set count [dict get $bins $bin]
+  puts [format "clock_report: histogram %.2f-%.2f ns %6d %s" [expr {$bin * $bin_width}] [expr {($bin + 1) * $bin_width}] \
+    $count [string repeat "#" [expr {int(ceil(50.0 * $count / $largest))}]]]
+}
+
 # Judge clk and tck together
 # In shift and capture both clocks come from one tester edge, so their
 # registers share one skew budget.

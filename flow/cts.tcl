@@ -216,7 +216,17 @@ proc nets_below {roots} {
   return $found
 }
 set clk_nets [nets_below $tap_nets]
-set tck_nets [nets_below [list $tck_root]]
+
+# Leave the small tck nets to their drivers
+# The inverted tck for tdo and tdo_enable drives two registers. The tree
+# builder gave it two levels of buffers of its own, which in run route-15 put
+# both registers 0.33 ns after the rest of tck.
+set tck_nets {}
+foreach net [nets_below [list $tck_root]] {
+  if {$net eq $tck_root || [llength [$net getITerms]] > 9} {
+    lappend tck_nets $net
+  }
+}
 utl::info FLW 54 "Tree roots: [llength $clk_nets] clk nets, [llength $tck_nets] tck nets"
 
 # Give the trunk double width and spacing
@@ -290,6 +300,15 @@ foreach net [$block getNets] {
 }
 utl::info FLW 64 "Split $split_nets clock nets over a fanout of 8."
 
+# Time the tree on its extracted wire capacitance
+# In run route-15 the tree's nets below the branch buffers extracted at about
+# 0.18 fF/um, 40% over the Metal4 and Metal5 average that the tree builder was
+# given, because they run among signal wires. The trunk, at double spacing,
+# extracted at the average. Every step from here times the clock nets at
+# 0.18 fF/um, so the trunk reads about 0.17 ns slow and the steps compare
+# arrivals below the branch buffers only.
+set_wire_rc -clock -resistance 6.6e-4 -capacitance 1.8e-4
+
 # Measure the mean insertion of each clock
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -315,7 +334,9 @@ proc mean_insertion {clock} {
 # A gate with a wide subtree (the configuration buffer, the capture registers)
 # arrives well after the others. Such a gate gets its own buffer on a net
 # nearer the root, up to the trunk itself, placed at that net's driver so
-# that the long wire hangs on the new buffer and not on the shared net.
+# that the long wire hangs on the new buffer and not on the shared net. The
+# same step runs again once the branches are balanced, against the register
+# mean, and a gate fed twice loses the buffers of its first feed.
 proc gate_means {} {
   set arrivals [dict create]
   set free {}
@@ -355,60 +376,81 @@ proc gate_means {} {
   }
   return [list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] $means]
 }
-lassign [gate_means] free_mean means
-set fed 0
-dict for {name mean} $means {
-  set excess [expr {$mean - $free_mean}]
-  if {$excess < 0.2} {
-    continue
-  }
-  set clock_pin [[$block findInst $name] findITerm CLK]
-  set gate_arrival [sink_arrival [get_pins $name/CLK]]
-  set want [expr {$gate_arrival - $excess - 0.15}]
-  set best ""
-  set net [$clock_pin getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+proc feed_late_gates {reference} {
+  global fed
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  lassign [gate_means] free_mean means
+  dict for {name mean} $means {
+    set excess [expr {$mean - $reference}]
+    if {$excess < 0.15} {
+      continue
+    }
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set gate_arrival [sink_arrival [get_pins $name/CLK]]
+    set want [expr {$gate_arrival - $excess - 0.15}]
+    set best ""
+    set net [$clock_pin getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
       }
+      if {$driver eq "" || [[[$driver getInst] getMaster] isPad]} {
+        break
+      }
+      set arrival [sink_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+      if {[llength [$net getITerms]] <= 8 && $net ne [$clock_pin getNet]} {
+        set best [list $net $driver]
+      }
+      if {$arrival <= $want} {
+        break
+      }
+      set input [expr {[[$driver getInst] findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
+      set net [[[$driver getInst] findITerm $input] getNet]
     }
-    if {$driver eq "" || [[[$driver getInst] getMaster] isPad]} {
-      break
+    if {$best eq ""} {
+      continue
     }
-    set arrival [sink_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-    if {[llength [$net getITerms]] < 8 && $net ne [$clock_pin getNet]} {
-      set best [list $net $driver]
+    lassign $best net driver
+    lassign [[$driver getInst] getLocation] x y
+    set old_net [$clock_pin getNet]
+    set feed_net [odb::dbNet_create $block "clk_feed_$fed"]
+    $feed_net setSigType CLOCK
+    lassign [[$block findInst $name] getLocation] gate_x gate_y
+    set reach [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($dbu)}]
+    add_buffer "clk_feed_${fed}_buf" [expr {$reach > 500.0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] $net $feed_net $x $y
+    $clock_pin disconnect
+    $clock_pin connect $feed_net
+    while {[llength [$old_net getITerms]] == 1 && [$old_net getFirstOutput] ne "NULL"
+           && [regexp {^clk_(feed|slow)_} [[[$old_net getFirstOutput] getInst] getName]]} {
+      set buffer [[$old_net getFirstOutput] getInst]
+      set input_net [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+      set old_net $input_net
     }
-    if {$arrival <= $want} {
-      break
-    }
-    set input [expr {[[$driver getInst] findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
-    set net [[[$driver getInst] findITerm $input] getNet]
+    utl::info FLW 59 [format "Gate %s %.3f ns late, fed from %s" $name $excess [$net getName]]
+    incr fed
+    incr count
   }
-  if {$best eq ""} {
-    continue
-  }
-  lassign $best net driver
-  lassign [[$driver getInst] getLocation] x y
-  set feed_net [odb::dbNet_create $block "clk_feed_$fed"]
-  $feed_net setSigType CLOCK
-  lassign [[$block findInst $name] getLocation] gate_x gate_y
-  set reach [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($dbu)}]
-  add_buffer "clk_feed_${fed}_buf" [expr {$reach > 500.0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] $net $feed_net $x $y
-  $clock_pin disconnect
-  $clock_pin connect $feed_net
-  utl::info FLW 59 [format "Gate %s %.3f ns late, fed from %s" $name $excess [$net getName]]
-  incr fed
+  return $count
 }
+set fed 0
+lassign [gate_means] free_mean means
+feed_late_gates $free_mean
 estimate_parasitics -placement
 
 # Balance the branches
-# Every branch whose registers arrive early on average gets buffers at its
-# root until it meets the latest branch as it stood before balancing. The
-# target stays fixed, since a buffer may overshoot it. A register belongs to
-# the branch whose buffer lies above it, through any clock gate.
+# Every branch whose registers arrive early on average gets buffers ahead of
+# its branch buffer until it meets the latest branch as it stood before
+# balancing. The target stays fixed, since a buffer may overshoot it. A
+# register belongs to the branch whose buffer lies above it, through any clock
+# gate. Each buffer drives only the branch buffer's input, so that its delay
+# does not depend on the branch's long wires.
 proc branch_above {inst} {
   set term [expr {[$inst findITerm GATE_N] ne "NULL" ? "GATE_N" : "CLK"}]
   set net [[$inst findITerm $term] getNet]
@@ -461,10 +503,10 @@ for {set round 0} {$round < 6} {incr round} {
     if {$shortfall < 0.08} {
       continue
     }
-    set master [expr {$shortfall > 0.2 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+    set master [expr {$shortfall > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
     set driver [$block findInst $name]
     lassign [$driver getLocation] x y
-    insert_buffer -net [[[$driver findITerm X] getNet] getName] -buffer_cell $master \
+    insert_buffer -load_pins [get_pins $name/A] -buffer_cell $master \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name "${name}_delay_$round" -net_name "${name}_delay_${round}_net"
     incr balance_buffers
@@ -479,33 +521,165 @@ utl::info FLW 58 "Added $balance_buffers buffers to balance the branches."
 
 # Delay gates that arrive early
 # A feed buffer drives a long wire and can overshoot, and balancing moves the
-# branches under it. A gate whose registers arrive well before the mean gets a
-# small buffer ahead of its clock pin, once a round.
+# branches under it. A gate whose registers arrive well before the register
+# mean gets a small buffer ahead of its clock pin, once a round.
+proc slow_early_gates {rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < $rounds} {incr round} {
+    lassign [gate_means] free_mean means
+    set reference [mean_insertion clk]
+    set slowed 0
+    dict for {name mean} $means {
+      if {$mean > $reference - 0.1} {
+        continue
+      }
+      set gate [$block findInst $name]
+      lassign [$gate getLocation] x y
+      insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell sg13g2_buf_2 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "clk_slow_${round}_$slowed" -net_name "clk_slow_${round}_${slowed}_net"
+      incr slowed
+    }
+    utl::info FLW 60 [format "Round %d: slowed %d early gates, mean near %.3f ns" $round $slowed $reference]
+    if {$slowed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+slow_early_gates 4
+
+# Delay registers that arrive early
+# The tree builder hangs a few registers on nets high in the tree, beside
+# the buffers of the next level. The registers of a net that arrive more than
+# 0.1 ns before the mean share a buffer at their centre, once a round.
 for {set round 0} {$round < 3} {incr round} {
-  lassign [gate_means] free_mean means
-  set reference [expr {($free_mean + [tcl::mathop::+ {*}[dict values $means]] / [dict size $means]) / 2.0}]
-  set slowed 0
-  dict for {name mean} $means {
-    if {$mean > $reference - 0.2} {
+  set reference [mean_insertion clk]
+  set early [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
+    if {[sink_arrival $pin] > $reference - 0.1} {
       continue
     }
-    set gate [$block findInst $name]
-    lassign [$gate getLocation] x y
-    insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell sg13g2_buf_2 \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name "clk_slow_${round}_$slowed" -net_name "clk_slow_${round}_${slowed}_net"
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    dict lappend early [[$iterm getNet] getName] [list $pin $iterm]
+  }
+  set slowed 0
+  dict for {name members} $early {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member pin iterm
+      lappend pins $pin
+      lassign [pin_xy $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+      -buffer_name "clk_early_${round}_$slowed" -net_name "clk_early_${round}_${slowed}_net"
     incr slowed
   }
-  utl::info FLW 60 [format "Round %d: slowed %d early gates, mean near %.3f ns" $round $slowed $reference]
+  utl::info FLW 61 [format "Round %d: slowed early registers on %d nets, mean near %.3f ns" $round $slowed $reference]
   if {$slowed == 0} {
     break
   }
   estimate_parasitics -placement
 }
 
-set clk_insertion [mean_insertion clk]
+# Feed gates that are still late
+# A gate that sits far down its branch, such as the entry gates of bank A
+# between the SRAM rows, stays late after balancing. It is fed again against
+# the register mean, and gates that the new feeds leave early are slowed once
+# more.
+utl::info FLW 65 "Fed [feed_late_gates [mean_insertion clk]] gates again after balancing."
+estimate_parasitics -placement
+slow_early_gates 2
+
+# Delay the SRAM clock pins
+# The tree builder hangs the macro pins on a shallow tree of their own below
+# each branch buffer, and in run route-15 they arrived 0.7 to 0.9 ns before
+# the registers. Each pin gets a buf_4 at the macro edge for slew, and delay
+# cells ahead of that until it arrives 0.3 ns before the register mean.
+set sram_advance 0.3
+set sram_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $pin
+  }
+}
+set index 0
+foreach pin $sram_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [pin_xy [$inst findITerm [get_property $pin lib_pin_name]]] x y
+  lassign [free_spot $x $y] x y
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name "clk_sram_$index" -net_name "clk_sram_${index}_net"
+  incr index
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set target [expr {[mean_insertion clk] - $sram_advance}]
+  set delayed 0
+  foreach pin $sram_pins {
+    set shortfall [expr {$target - [sink_arrival $pin]}]
+    if {$shortfall < 0.06} {
+      continue
+    }
+    if {$shortfall > 0.65} {
+      set master sg13g2_dlygate4sd3_1
+    } elseif {$shortfall > 0.35} {
+      set master sg13g2_dlygate4sd2_1
+    } elseif {$shortfall > 0.2} {
+      set master sg13g2_dlygate4sd1_1
+    } else {
+      set master sg13g2_buf_2
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set buffer [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+    lassign [[$buffer getInst] getLocation] x y
+    insert_buffer -load_pins [get_pins [[$buffer getInst] getName]/A] -buffer_cell $master \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "clk_sram_delay_${round}_$delayed" -net_name "clk_sram_delay_${round}_${delayed}_net"
+    incr delayed
+  }
+  utl::info FLW 62 [format "Round %d: delayed %d SRAM clock pins, target %.3f ns" $round $delayed $target]
+  if {$delayed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Return to the Metal4 and Metal5 estimate for tck
+# The trunk extracts at that estimate and the tree below the branch buffers
+# at the calibrated one, so clk's insertion is the branch buffers' output on
+# the first plus the tree's share on the second.
+proc branch_insertion {} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clk_(branch|gates)_[a-z]{2}_buf$} [$inst getName]]} {
+      set total [expr {$total + [sink_arrival [get_pins [$inst getName]/X]]}]
+      incr count
+    }
+  }
+  return [expr {$total / max(1, $count)}]
+}
+set clk_tree [expr {[mean_insertion clk] - [branch_insertion]}]
+set_wire_rc -clock -layers {Metal4 Metal5}
+estimate_parasitics -placement
+set clk_insertion [expr {[branch_insertion] + $clk_tree}]
 set tck_insertion [mean_insertion tck]
-utl::info FLW 55 [format "Mean insertion before the tck delay: clk %.3f ns, tck %.3f ns" $clk_insertion $tck_insertion]
+utl::info FLW 55 [format "Mean insertion before the tck delay: clk %.3f ns (tree %.3f ns), tck %.3f ns" \
+  $clk_insertion $clk_tree $tck_insertion]
 
 # Delay the tck root to clk's insertion
 # In shift and capture the tester drives tck in phase with clk, so the two
