@@ -37,7 +37,8 @@ First review
        reset and later mismatches are only counted.
      - ``strobe`` (mismatch injected mid-traffic, counter increments,
        latency unchanged). Placed timing of ``bx_strobe``. Sign-off timing
-       in every mode and corner is planned.
+       in every mode and corner in route-15, where no ``bx_strobe`` path
+       failed.
    * - R2
      - The TAP drove the SRAM port select, which could change at any
        ``tck`` edge while the template SRAMs read every cycle, against the
@@ -74,9 +75,10 @@ First review
      - ``tck``'s root is to be delayed to ``clk``'s insertion in the clock
        tree. The clocks are timed together in ``shift`` and ``capture``,
        with crossing exceptions only in ``func``, ``bist`` and ``tap``.
-     - Planned: sign-off timing in shift and capture at every corner after
-       the clock tree, and a scan shift simulation through every chain on
-       the routed netlist.
+     - Sign-off timing in shift and capture at every corner in route-15
+       (setup met, hold -0.12 ns on a scan input, listed in
+       ``signoff/pending``), and the scan shift simulation through every
+       chain on its routed netlist (pass).
    * - R5
      - A capture phase offset register was written through ``nc_in``, the
        port whose capture it selected, and was accepted while running. A
@@ -109,7 +111,8 @@ First review
        most one read per cycle. The compare-to-address step is one cycle
        from the read register to the address pin.
      - ``workload`` (every pair needs both reads). Placed timing of the
-       compare-to-address path. Sign-off setup after routing is planned.
+       compare-to-address path, and sign-off setup after routing in
+       route-15, where it was not among the failing paths.
    * - R8
      - With ping-pong halves, a segment written in crossing 200 was not
        readable in crossing 202, and whether a pair matched depended on
@@ -138,7 +141,10 @@ First review
      - The die is 2,760 um, set by the south row with fillers and by the
        80 um ring region from the grid derivation.
      - Floorplan and scan check (die, pads in table order, fillers beside
-       every supply pad). DRC on the first GDS is planned.
+       every supply pad). Sign-off DRC on the GDS of route-15 failed only
+       Metal2 density over the logic (listed). It reports 1,009 markers of
+       the kit's recommended rule Pad.fR where each bond pad meets its I/O
+       cell, which it does not count.
    * - R11
      - The ring was sized for 10 mA per pad. The template SRAMs alone draw
        24 mW, the pads carry 12 to 15 mA, and a 20 um ring over 1.5 mm
@@ -148,8 +154,9 @@ First review
        stub and ring, spines and mesh, via stacks, rails and SRAM straps,
        with 2 mV in reserve. Each supply pad feeds a 30 um spine across the
        core.
-     - Planned: IR-drop run at 1.25 times the higher of functional and
-       shift power on both rails, and sign-off IR drop.
+     - The project's IR-drop run at 1.25 times the higher of functional
+       and shift power on both rails (route-15: 16.0 mV and 22.4 mV of
+       24 mV), and sign-off IR drop (route-15, pass).
    * - R12
      - About 1,900 flip-flop-driven SRAM input pins needed 0.2 to 0.7 ns of
        hold padding at the slow corner, 5 to 8% of the cell area before
@@ -157,7 +164,8 @@ First review
      - medium
      - Byte masks tied high, BIST write data from a few shared nets, SRAM
        clocks about 0.3 ns early.
-     - Hold-buffer area check on the routed database, planned.
+     - Hold-buffer area check on the routed database (route-15: 0.11% of
+       the cell area).
    * - R13
      - At one hit word per superlayer per crossing, a superlayer completes
        at most four four-hit segments in 16 crossings, so a sustained mean
@@ -239,7 +247,9 @@ These cases came from working the detailed function through the plan.
      - Pattern rule: only one of ``clk`` and ``tck`` pulses in each
        capture cycle. It is stated in the test-mode section of
        :doc:`interface` and in the capture-mode constraints.
-     - Sign-off timing in shift and capture at every corner, planned.
+     - Sign-off timing in shift and capture at every corner in route-15
+       (setup met, hold miss on a scan input listed in
+       ``signoff/pending``).
    * - S7
      - A cancel from crossing b + 5 is known only in crossing b + 9, after
        the output stage had already taken the rank-0 result of batch b in
@@ -271,5 +281,6 @@ Open items
 ----------
 
 No row is open. S4 is closed by the cancel rule in :doc:`interface` and by
-the ``ghost`` run. Checks marked planned in the tables still wait for their
-stage of the flow.
+the ``ghost`` run. Every check that was planned has run at least once,
+in route-15. The misses those runs found are listed in
+``signoff/pending``, not here.
