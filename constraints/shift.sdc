@@ -10,6 +10,13 @@ source constraints/common.tcl
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Check only scan data at the scan cells
+# The functional D checks carry the Liberty condition "when not SCE", which
+# the timer does not apply, and scan_en is held high here. Without this, hold
+# repair in shift padded functional paths to the shift clocks and cost func
+# up to 1.7 ns of setup (route-19).
+set_disable_timing -from CLK -to D [get_lib_cells {*/sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2}]
+
 # Scan data enters on hit_a[3:0] and hit_b[3:0] and leaves on trk_out[7:0], with the
 # board budgets of common.tcl. Every board port is single-cycle in this mode, which leaves
 # 29 ns from the hit pins to the first scan cells and 27 ns from the last to the track pins.

@@ -116,7 +116,9 @@ eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-REPAIR_MODES ?= func bist tap shift capture
+# Repair func after bist and tap, whose repairs cost func up to 0.25 ns in
+# route-19, and the test modes last, where only hold binds
+REPAIR_MODES ?= bist tap func shift capture
 MODE_SDCS := $(foreach mode,$(REPAIR_MODES),constraints/$(mode).sdc) constraints/common.tcl
 
 CTS_INPUTS := $(PNR_DIR)/dplace.odb flow/cts.tcl flow/macro_rows.tcl $(PNR_LIBS) $(PNR_SDC) constraints/common.tcl
@@ -125,7 +127,7 @@ GROUTE_INPUTS := $(PNR_DIR)/repair.odb flow/global_route.tcl $(PNR_SDC) constrai
 ROUTE_INPUTS := $(PNR_DIR)/groute.odb flow/route.tcl
 ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/extract.tcl $(MODE_SDCS)
 FINISH_INPUTS := $(PNR_DIR)/eco.odb flow/finish.tcl
-GDS_INPUTS := $(PNR_DIR)/final_stream.gds flow/seal_fill.sh
+GDS_INPUTS := $(PNR_DIR)/final_stream.gds flow/seal_fill.sh flow/fill.py
 
 $(PNR_DIR)/cts.hash: $(PNR_DIR)/dplace.odb FORCE
 	$(call stamp,$(CTS_INPUTS))

@@ -51,15 +51,6 @@ repair_design -slew_margin 20 -cap_margin 20
 set setup_margin 0.2
 set hold_margin 0.1
 
-# Pad hold further in shift
-# Shift paths end on scan inputs, which no functional path shares, and have
-# over 30 ns of setup slack, so the padding costs nothing but area. The scan
-# inputs on the hit pins missed hold by 0.12 ns on routed wires in route-15,
-# after repair to 0.1 ns on the placement estimate. Capture times the
-# functional paths, so it keeps the margin of func.
-if {$mode eq "shift"} {
-  set hold_margin 0.25
-}
 if {$mode in {func bist tap}} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 }

@@ -224,6 +224,34 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 46 "Cloned $cloned_gates clock gates into $clones copies."
 
+# Place each synchroniser's second stage beside its first
+# The pair is stitched without a latch between the two stages, so both must
+# sit on one clock branch. Global placement left the pairs of the BIST
+# request synchronisers on both sides of the core's east-west centre. The
+# second stage goes one cell further from the centre lines than the first,
+# on the same row, and detailed placement legalizes it there.
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![regexp {^(.*)stage_1\$} [$inst getName] -> prefix]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "D" || [string first $prefix [$load getName]] != 0 || [$load isFixed]} {
+      continue
+    }
+    if {$x < $center_x} {
+      set load_x [expr {$x - [[$load getMaster] getWidth]}]
+    } else {
+      set load_x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    $load setLocation $load_x $y
+    incr moved
+  }
+}
+utl::info FLW 45 "Placed $moved synchroniser second stages beside their first."
 
 # Collect the scan cells
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
