@@ -212,4 +212,5 @@ Records:
    fence
    clock_skew
    route_18
+   route_19
    lockups
