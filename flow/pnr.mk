@@ -116,9 +116,7 @@ eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-# Repair func after bist and tap, whose repairs cost func up to 0.25 ns in
-# route-19, and the test modes last, where only hold binds
-REPAIR_MODES ?= bist tap func shift capture
+REPAIR_MODES ?= func bist tap shift capture
 MODE_SDCS := $(foreach mode,$(REPAIR_MODES),constraints/$(mode).sdc) constraints/common.tcl
 
 CTS_INPUTS := $(PNR_DIR)/dplace.odb flow/cts.tcl flow/macro_rows.tcl $(PNR_LIBS) $(PNR_SDC) constraints/common.tcl
@@ -147,18 +145,14 @@ $(PNR_DIR)/gds.hash: $(PNR_DIR)/final.odb FORCE
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.hash
 	$(call run_stage,cts,cts.tcl)
 
-# Repair each mode in its own session, each on the last one's database
+# Repair every mode in one session
 $(PNR_DIR)/repair.odb: $(PNR_DIR)/repair.hash
 	@echo "pnr: repair started"
-	@start=$$(date +%s); input=$(PNR_DIR)/cts.odb; \
-	for mode in $(REPAIR_MODES); do \
-	  REPAIR_MODE=$$mode REPAIR_INPUT=$$input REPAIR_OUTPUT=$(PNR_DIR)/repair_$$mode.odb \
-	    $(PNR_RUN) -log $(PNR_DIR)/repair_$$mode.log flow/repair.tcl > $(PNR_DIR)/repair_$$mode.out 2>&1 \
-	    || { tail -20 $(PNR_DIR)/repair_$$mode.out; echo "pnr: repair in $$mode failed"; exit 1; }; \
-	  echo "pnr: repair in $$mode done at $$(( $$(date +%s) - start )) s"; \
-	  input=$(PNR_DIR)/repair_$$mode.odb; \
-	done; \
-	cp $$input $@; \
+	@start=$$(date +%s); \
+	REPAIR_MODES="$(REPAIR_MODES)" REPAIR_INPUT=$(PNR_DIR)/cts.odb REPAIR_OUTPUT=$@ \
+	  $(PNR_RUN) -log $(PNR_DIR)/repair.log flow/repair.tcl > $(PNR_DIR)/repair.out 2>&1 \
+	  || { tail -20 $(PNR_DIR)/repair.out; echo "pnr: repair failed"; exit 1; }; \
+	grep '^repair: after' $(PNR_DIR)/repair.out; \
 	echo "pnr: repair finished in $$(( $$(date +%s) - start )) s"
 
 $(PNR_DIR)/groute.odb: $(PNR_DIR)/groute.hash
