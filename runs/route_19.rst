@@ -77,3 +77,70 @@ is repaired after bist and tap. The same commit places each
 synchroniser's second stage beside its first before stitching, because
 CI's placement of ``4d38899`` split the BIST request synchronisers across
 the core's centre and the floorplan check failed on their unlatched step.
+
+Second pass
+-----------
+
+The restart at ``125b16c`` reran stitching (744 lockup latches, 9,672
+cells in chains of 1,209), detailed placement, the tree (525 s, mean
+insertion 2.93 ns on the calibrated model with ``tck`` at 2.90 ns) and the
+repair in the order bist, tap, func, shift, capture. The shift fix held:
+shift and capture ended with hold +0.10 ns and no effect on func. The
+order did not help. Each mode's repair still left func worse than it found
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the repair of
+     - Its own mode, WNS (ns)
+     - TNS (ns)
+   * - bist
+     - -0.51
+     - -29.4
+   * - tap
+     - -0.89
+     - -170.0
+   * - func
+     - -1.36
+     - -298.8
+
+Within each session ``repair_timing`` ended near -0.2 ns (bist) to
+-0.67 ns (func) and then lost 0.3 to 0.7 ns to legalization and the fresh
+estimate, and the next mode started from there. The worst class was
+arbiter B's history entries (``entry_wires``, ``entry_valid``), fed from
+the bank B tiles through the tile merge.
+
+The same clock-tree database was then repaired in one session with the
+five modes loaded at both corners (``define_scene`` for each mode and
+corner, as the ECO does), so that every move is timed in all of them:
+
+.. code-block:: text
+
+   repair: before func    slow setup   -3.458 tns   -934.82   hold   -0.762 tns   -32.22
+   repair: before shift   slow setup    7.426 tns      0.00   hold   -0.473 tns   -28.69
+   repair: after  func    slow setup   -0.365 tns    -21.03   hold    0.109 tns     0.00
+   repair: after  func    fast setup    3.558 tns      0.00   hold    0.102 tns     0.00
+   repair: after  shift   slow setup    7.958 tns      0.00   hold    0.109 tns     0.00
+   repair: after  capture fast setup    8.418 tns      0.00   hold    0.101 tns     0.00
+
+It inserted 970 buffers for slew and capacitance, 226 for setup and 233
+for hold, and resized 602 cells, in 57 minutes at 3 threads on a loaded
+machine. Bist and tap read as func. Commit ``705f136`` makes this the
+flow's repair stage.
+
+Global routing of the sequential repair's database started at -1.73 ns
+(TNS -528 ns), against -2.88 ns in route-18, and then stopped inside the
+repair on the global routes:
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (202, 202) usage=65535 limit=3400
+   Error: global_route.tcl, 94 GRT-0228
+
+The usage of 65,535 is the router's counter at its limit, raised during
+the incremental routing that ``repair_timing`` drives. It was not
+investigated further in this run.
+
+Not run: global routing of the one-session repair, detailed routing,
+extraction, the ECO and sign-off.

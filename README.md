@@ -17,7 +17,9 @@ clean checkout of commit `4baff53` with `make signoff`: synthesis, routing
 with no violation and no antenna, the ECO, fill, seal ring, GDS, the
 hand-off views and `signoff run` in all five modes and three corners,
 followed by the project's own checks. The sign-off verdict and each miss
-are in [runs/route_15.rst](runs/route_15.rst). Setup in func, bist and tap
+are in [runs/route_15.rst](runs/route_15.rst), and its figures are the
+latest signed-off figures below. The fixes that followed have been taken
+through global routing only (route-18 and route-19). Setup in func, bist and tap
 still fails at the slow corner (-1.37 ns), as do hold in shift and capture
 (-0.12 ns), pin slew and capacitance, Metal2 coverage in four 800 um
 windows (M2Fil.h), and the project's clock skew check at the slow corner
@@ -35,10 +37,10 @@ Each row names the run that its figure comes from. Runs are listed in [runs/inde
 | Hold, slow and fast corners | closed in every mode | func, bist, tap: closed; shift and capture: -0.12 ns slow (`hit_b[0]` into chain 4), -0.004 ns fast | route-15 |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
-| Instances | about 32,000 (estimate) | 68,901 logic cells, 8,988 flops; 91,468 placed | synthesis at CELLS_PER_SL = 12 |
+| Instances | about 32,000 (estimate) | 71,620 logic cells, 9,672 flops at the RTL freeze (route-15: 68,901 and 8,988; 91,468 placed) | route-19 synthesis, CELLS_PER_SL = 12 |
 | Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 54.6% once placed | route-12e |
 | Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-12d |
-| Scan chains | 8, lengths within 1% | 8 chains of 1,123 to 1,124 cells, 1,600 lockup latches | route-15 |
+| Scan chains | 8, lengths within 1% | 8 chains of 1,209 cells, 744 lockup latches, stitched by clock branch (route-15: 1,600) | route-19 stitching |
 | Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-15 |
 | Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow: 2.58 to 3.30 ns, skew 0.716 ns (fails); typical 0.469 ns, fast 0.332 ns; extracted wires | route-15 |
 | Hold buffers | under 8% of cell area | 0.11% on the final database | route-15 |
@@ -63,32 +65,48 @@ the power grid, scan replacement and stitching, placement, the clock tree,
 repair in every mode, global and detailed routing, fill, seal ring and GDS.
 The project's own checks for scan shift, gate-level BIST, clock insertion
 and skew, hold-buffer area and IR drop are written and seen to fail on bad
-inputs.
+inputs. Design review S4 is closed: a later, better segment cancels an
+earlier, worse one that shares a wire, with its pairs (commit `9f42267`).
+BIST is seen to fail: a stuck-at bit or a coupling pair injected into each
+SRAM in turn is reported through the TAP as exactly that memory, in the RTL
+bench and on the routed netlist. The hand-off views are built and read
+back by `make signoff`, and `doc/` holds the pinout, the chain
+description, the production test and BIST description with tester
+tables, and the integration notes. No ATPG tool is installed here, so no
+stuck-at pattern set or fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Setup in func, bist and tap: -1.37 ns at sign-off in route-15, from the
-  template broadcast registers into the first stage of bank A's tiles.
-  Extracted setup before the ECO read -0.99 ns (route-12e: -3.81 ns), and
-  the ECO's reroute of 309 nets made TNS worse. The fence that keeps bank A
-  below its template row (commit `a143de1`) took global-route setup after
-  repair from -0.72 ns to -0.36 ns, but it has not been through detailed
-  routing and sign-off.
-- Hold in shift and capture: -0.12 ns from `hit_b[0]` into the first cell
-  of chain 4, and -0.004 ns at the fast corner into the BIST request
-  synchroniser. The ECO of route-15 repaired func only; the ECO now repairs
-  every mode (commit `4d2daec`), not yet run to its end.
-- Clock skew at the slow corner: 0.716 ns against 0.6 ns, with every
-  register within the 3.5 ns insertion limit (route-12e: 4.07 ns and
-  1.49 ns).
-- Pin slew and capacitance: the template SRAMs' data and BIST inputs, a
-  few repair buffers, and the `tdo` pad, whose board load of 10 pF plus
-  the bond pad exceeds the 10 pF at which the tables of every tri-state
-  pad in the kit end.
-- Metal2 coverage: four 800 um windows over the logic under 25% (M2Fil.h),
-  the only DRC rule that fails.
-- A later, better segment does not cancel an earlier, worse one that shares a
-  wire (the design review's open item S4).
+- Setup in func, bist and tap: -1.37 ns at sign-off in route-15. The RTL
+  now gives each group of three match tiles its own copy of the template
+  row (commit `a32e72b`), and global placement pads every cell by one site
+  (commit `d5bea51`), which took the rows under the template SRAMs from 85
+  to 93% cell area down to 40 to 55%. Route-19 shows the next cause: the
+  repair of one mode at a time does not converge. Func read -0.36 ns after
+  its own repair and ended at -1.36 ns after the repairs of the other
+  modes, with arbiter B's history entries as the worst class. The repair
+  now times all five modes in one session (commit `705f136`), which read
+  -0.365 ns (TNS -21 ns) on the same database; that has not yet been
+  routed. Route-19's global routing stopped on a router error (GRT-0228)
+  inside its repair (see [runs/route_19.rst](runs/route_19.rst)).
+- Hold in shift and capture: -0.12 ns in route-15 from `hit_b[0]` into
+  the first cell of chain 4, and -0.004 ns at the fast corner into the
+  BIST request synchroniser. Shift now checks only scan data (commit
+  `125b16c`), and the ECO repairs every mode, which has not yet run to its
+  end.
+- Clock skew at the slow corner: 0.716 ns against 0.6 ns in route-15. The
+  tree is now balanced on the extracted wire load and the SRAM clock pins
+  are held 0.3 ns early (commit `4d38899`). That reads 0.317 ns on one
+  placement's estimate, not yet on routed wires.
+- Pin slew and capacitance: the template SRAMs' data and BIST inputs and a
+  few repair buffers in route-15. Repair now keeps a 20% margin, and the
+  `tdo` load is specified as 5 pF (commit `901107c`), inside the pad's
+  tables. Neither has been through sign-off.
+- Metal2 coverage: four 800 um windows over the logic under 25% (M2Fil.h)
+  in route-15, the only DRC rule that fails.
+- CI passes 8 of 8 at commit `125b16c` but took 46 minutes on a loaded
+  machine, against the 20-minute aim. Global placement with its repairs
+  is most of it.
 
 ## Using the repository
 
@@ -106,12 +124,15 @@ Python 3 with pytest.
 | `make place-timing` | placed timing in func at the slow corner |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make cts repair groute route eco gds` | clock tree, repair in every mode, global and detailed routing, ECO, fill, seal ring and GDS |
-| `make views` | hand-off views (abstract, timing models, parasitics, netlist, DEF, GDS, SDC) |
+| `make views` | hand-off views (GDS, abstract, timing models and parasitics at three corners, netlist with and without supply pins, DEF, mode SDCs) |
+| `make read-views` | reads every view back with OpenROAD or KLayout; part of `make signoff` |
 | `make clock-report` | clock insertion, skew and port-register arrivals at every corner |
-| `make scan-shift gate-bist hold-area ir-drop` | the project's checks on the final database (`CHECK_DB=` names another) |
+| `make scan-shift gate-bist hold-area ir-drop` | the project's checks on the final database (`CHECK_DB=` names another); `gate-bist` runs a healthy March and two with an injected SRAM fault |
 | `make signoff` | everything above, then `signoff run` and the project's checks |
 | `scripts/fourstate.sh` | four-state Icarus simulation after reset |
-| `scripts/layout_png.sh DB PNG` | layout picture of a database |
+| `make layout-png LAYOUT_DB= LAYOUT_PNG=` | layout picture: pads, macros, cells by unit and the grid |
+| `make pinout-table chain-table DOC_RUN=` | regenerates `doc/pinout.rst`, `doc/chains.rst` and `doc/chain_order.csv` from a database |
+| `scripts/tester_tables.py` | regenerates the tester tables in `doc/tester/` |
 | `make ci` | the landing checks, as `.ci/run` calls them |
 
 Each stage reruns only when the content of its inputs changes. `build/` is
