@@ -23,7 +23,7 @@ for mode in func shift; do
   grep '^ir_drop:' "$log"
 done
 
-# Solve the grid at the higher power
+# Solve both maps at the higher total
 # A run counts only when it ends on its own verdict line.
 log="$IR_DROP_DIR/grid.log"
 set +e

@@ -129,6 +129,11 @@ if {$stage eq "power"} {
 # Lines that do not parse stop the check.
 set powers [dict create]
 foreach mode {func shift} {
+  if {![file readable $out_dir/power_$mode.txt]} {
+    puts "ir_drop: no power_$mode.txt in $out_dir, so the $mode scenario did not run"
+    puts "ir_drop: failed"
+    exit 1
+  }
   set totals [dict create CORE 0.0 BLOCK 0.0]
   set table [dict create]
   set file [open $out_dir/power_$mode.txt]
@@ -156,20 +161,24 @@ foreach mode {func shift} {
   dict set powers $mode total [expr {[dict get $totals CORE] + [dict get $totals BLOCK]}]
 }
 
-# Take the higher scenario with its margin
+# Scale both maps to the higher total with its margin
+# Each scenario keeps its own spread of power over the die, and both are
+# solved at the same total, so a map that puts more of the current on a few
+# rails is not hidden behind a higher but flatter one.
 set margin 1.25
 set bound func
 if {[dict get $powers shift total] > [dict get $powers func total]} {
   set bound shift
 }
+set load [expr {$margin * [dict get $powers $bound total]}]
 puts ""
-puts [format "%-8s %12s %12s %12s %14s" Scenario "Cells (mW)" "SRAMs (mW)" "Total (mW)" "x $margin (mW)"]
+puts [format "%-8s %12s %12s %12s %12s" Scenario "Cells (mW)" "SRAMs (mW)" "Total (mW)" "Solved (mW)"]
 foreach mode {func shift} {
-  puts [format "%-8s %12.1f %12.1f %12.1f %14.1f" $mode \
+  puts [format "%-8s %12.1f %12.1f %12.1f %12.1f" $mode \
     [expr {1e3 * [dict get $powers $mode cells]}] [expr {1e3 * [dict get $powers $mode srams]}] \
-    [expr {1e3 * [dict get $powers $mode total]}] [expr {1e3 * $margin * [dict get $powers $mode total]}]]
+    [expr {1e3 * [dict get $powers $mode total]}] [expr {1e3 * $load}]]
 }
-puts "Binding scenario: $bound"
+puts "Higher total: $bound, solved at $margin times it in both scenarios"
 puts ""
 
 # Connect the supply pins of late cells
@@ -178,24 +187,46 @@ puts ""
 # the net. The database on disk is left as it is.
 global_connect
 
-# Load every instance with its scaled power
-# The Liberty files stay unread in this session. The solver adds the STA power
-# of an instance to any power set here, so with them it would count it twice.
-dict for {name power} [dict get $powers $bound table] {
-  if {[$block findInst $name] eq "NULL"} {
-    puts "ir_drop: $name is not in $database"
+# Check that both maps name the same instances
+# The shift map must replace every power that the func map set.
+foreach mode {func shift} {
+  dict for {name power} [dict get $powers $mode table] {
+    if {[$block findInst $name] eq "NULL"} {
+      puts "ir_drop: $name of power_$mode.txt is not in $database"
+      puts "ir_drop: failed"
+      exit 1
+    }
+  }
+}
+set names [lsort [dict keys [dict get $powers func table]]]
+if {$names ne [lsort [dict keys [dict get $powers shift table]]]} {
+  puts "ir_drop: power_func.txt and power_shift.txt list other instances"
+  puts "ir_drop: failed"
+  exit 1
+}
+
+# Set the limit at 2 % of the supply
+set supply 1.2
+set limit [expr {0.02 * $supply}]
+
+# Tighten the limit on request
+# IR_DROP_LIMIT_MV can only lower the limit, so that the check can be seen to
+# fail on a good grid.
+if {[info exists ::env(IR_DROP_LIMIT_MV)]} {
+  set asked $::env(IR_DROP_LIMIT_MV)
+  if {![string is double -strict $asked] || $asked <= 0} {
+    puts "ir_drop: cannot read IR_DROP_LIMIT_MV '$asked'"
     puts "ir_drop: failed"
     exit 1
   }
-  set_pdnsim_inst_power -inst $name -power [expr {$margin * $power}]
+  set limit [expr {min($limit, 1e-3 * $asked)}]
+  puts [format "ir_drop: limit lowered to %.1f mV by IR_DROP_LIMIT_MV" [expr {1e3 * $limit}]]
 }
 
 # Place the sources on the supply pads
 # Each rail is fed only at its core supply pads, on the pad's TopMetal2 pin
 # nearest the core, where the grid's stub joins it. A VSS pad has TopMetal2
 # only on its bond side. The pin is covered with squares as wide as the pin.
-set supply 1.2
-set limit [expr {0.02 * $supply}]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
@@ -249,62 +280,83 @@ foreach {net master term voltage} [list VDD sg13g2_IOPadVdd vdd $supply VSS sg13
   puts "ir_drop: $net fed at $pads pads"
 }
 
-# Solve each rail
+# Solve each rail in each scenario
+# The Liberty files stay unread in this session. The solver adds the STA power
+# of an instance to any power set here, so with them it would count it twice.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set results [dict create]
-foreach net {VDD VSS} {
-  puts "ir_drop: solving $net"
-  utl::teeStringBegin
-  analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file $out_dir/${net}_voltage.csv \
-    -error_file $out_dir/${net}_errors.rpt
-  set report [utl::teeStringEnd]
-  if {![regexp {Worstcase IR drop: *([-+0-9.eE]+) V} $report -> drop] || ![regexp {Total power *: *([-+0-9.eE]+) W} $report -> loaded]} {
-    puts "ir_drop: no worst drop or total power in the $net report"
-    puts "ir_drop: failed"
-    exit 1
-  }
-  dict set results $net $drop
-
-  # Check that the solver took the whole load
-  # The report prints three digits, so it is compared to within 1 %.
-  set expected [expr {$margin * [dict get $powers $bound total]}]
-  if {abs($loaded - $expected) > 0.01 * $expected} {
-    puts [format "ir_drop: the solver loaded %.1f mW on %s of %.1f mW" [expr {1e3 * $loaded}] $net [expr {1e3 * $expected}]]
-    puts "ir_drop: failed"
-    exit 1
+foreach mode {func shift} {
+  set scale [expr {$load / [dict get $powers $mode total]}]
+  puts [format "ir_drop: loading the %s map, scaled by %.3f" $mode $scale]
+  dict for {name power} [dict get $powers $mode table] {
+    set_pdnsim_inst_power -inst $name -power [expr {$scale * $power}]
   }
 
-  # List the worst cell pins
-  set nodes {}
-  set file [open $out_dir/${net}_voltage.csv]
-  gets $file
-  while {[gets $file line] >= 0} {
-    lassign [split $line ,] inst pin layer x y voltage
-    lappend nodes [list [expr {$net eq "VDD" ? $supply - $voltage : $voltage}] $inst $x $y]
+  foreach net {VDD VSS} {
+    puts "ir_drop: solving $net in $mode"
+    set prefix $out_dir/${mode}_$net
+    utl::teeStringBegin
+    analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file ${prefix}_voltage.csv \
+      -error_file ${prefix}_errors.rpt
+    set report [utl::teeStringEnd]
+    if {![regexp {Worstcase IR drop: *([-+0-9.eE]+) V} $report -> drop] || ![regexp {Total power *: *([-+0-9.eE]+) W} $report -> loaded]} {
+      puts "ir_drop: no worst drop or total power in the $net report of $mode"
+      puts "ir_drop: failed"
+      exit 1
+    }
+
+    # Check that the solver took the whole load
+    # The report prints three digits, so it is compared to within 1 %.
+    if {abs($loaded - $load) > 0.01 * $load} {
+      puts [format "ir_drop: the solver loaded %.1f mW on %s in %s of %.1f mW" [expr {1e3 * $loaded}] $net $mode [expr {1e3 * $load}]]
+      puts "ir_drop: failed"
+      exit 1
+    }
+    dict set results $mode $net $drop
+
+    # List the worst cell pins
+    set nodes {}
+    set file [open ${prefix}_voltage.csv]
+    gets $file
+    while {[gets $file line] >= 0} {
+      lassign [split $line ,] inst pin layer x y voltage
+      lappend nodes [list [expr {$net eq "VDD" ? $supply - $voltage : $voltage}] $inst $x $y]
+    }
+    close $file
+    set out [open ${prefix}_worst.txt w]
+    puts $out [format "%-60s %10s %10s %10s" Instance "X (um)" "Y (um)" "Drop (mV)"]
+    foreach node [lrange [lsort -real -decreasing -index 0 $nodes] 0 19] {
+      lassign $node node_drop inst x y
+      puts $out [format "%-60s %10.1f %10.1f %10.2f" $inst $x $y [expr {1e3 * $node_drop}]]
+    }
+    close $out
   }
-  close $file
-  set out [open $out_dir/${net}_worst.txt w]
-  puts $out [format "%-60s %10s %10s %10s" Instance "X (um)" "Y (um)" "Drop (mV)"]
-  foreach node [lrange [lsort -real -decreasing -index 0 $nodes] 0 19] {
-    lassign $node node_drop inst x y
-    puts $out [format "%-60s %10.1f %10.1f %10.2f" $inst $x $y [expr {1e3 * $node_drop}]]
-  }
-  close $out
 }
 
-# Judge each rail
+# Judge each rail in each scenario
+# A scenario or rail without a figure fails, as one over the limit does.
 puts ""
-puts [format "%-6s %10s %10s %12s %10s" Rail "Drop (mV)" "Drop (%)" "Limit (mV)" Scenario]
+puts [format "%-8s %-6s %10s %10s %12s %8s" Scenario Rail "Drop (mV)" "Drop (%)" "Limit (mV)" Result]
 set failed 0
-foreach net {VDD VSS} {
-  set drop [dict get $results $net]
-  puts [format "%-6s %10.1f %10.2f %12.1f %10s" $net [expr {1e3 * $drop}] [expr {100.0 * $drop / $supply}] [expr {1e3 * $limit}] $bound]
-  if {$drop >= $limit} {
-    set failed 1
+foreach mode {func shift} {
+  foreach net {VDD VSS} {
+    if {![dict exists $results $mode $net]} {
+      puts [format "%-8s %-6s %10s %10s %12.1f %8s" $mode $net - - [expr {1e3 * $limit}] missing]
+      set failed 1
+      continue
+    }
+    set drop [dict get $results $mode $net]
+    set result pass
+    if {$drop >= $limit} {
+      set result fail
+      set failed 1
+    }
+    puts [format "%-8s %-6s %10.1f %10.2f %12.1f %8s" $mode $net [expr {1e3 * $drop}] [expr {100.0 * $drop / $supply}] \
+      [expr {1e3 * $limit}] $result]
   }
 }
-puts "Worst cell pins per rail are in $out_dir/VDD_worst.txt and VSS_worst.txt"
+puts "Worst cell pins are in $out_dir/MODE_NET_worst.txt"
 if {$failed} {
   puts "ir_drop: failed"
   exit 1
