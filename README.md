@@ -45,7 +45,7 @@ Each row names the run that its figure comes from. Runs are listed in [runs/inde
 | Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow: 2.58 to 3.30 ns, skew 0.716 ns (fails); typical 0.469 ns, fast 0.332 ns; extracted wires | route-15 |
 | Hold buffers | under 8% of cell area | 0.11% on the final database | route-15 |
 | BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-15 |
-| Static IR drop | 2% per rail at 1.25 times the higher power | VDD 16.0 mV, VSS 22.4 mV against 24 mV at 1.25 times 297.0 mW (func, vectorless; shift 91.3 mW); sign-off `ir` passes | route-15 |
+| Static IR drop | 2% per rail at 1.25 times the higher power | func map: VDD 16.0 mV, VSS 22.4 mV; shift map: VDD 15.2 mV, VSS 18.6 mV; each against 24 mV at 1.25 times 297.0 mW, the higher total (func, vectorless; shift 91.3 mW); sign-off `ir` passes | route-15 database, both maps solved after the run |
 | Detailed routing | no violation | none, and no antenna after the ECO; sign-off routing check passes | route-15 |
 | DRC and LVS | clean with seal ring and fill | DRC: only Metal2 coverage in 4 windows of 800 um (M2Fil.h); LVS: clean | route-15 |
 
