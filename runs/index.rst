@@ -161,6 +161,24 @@ Area is the standard-cell area of the last database.
      - 0
      - not reached
      - 1.60
+   * - route-19
+     - ``125b16c``
+     - global route (stopped by GRT-0228 in its repair)
+     - -1.73 (global routes, before repair)
+     - -527.9
+     - 0.10 (placement estimate)
+     - not reached
+     - not reached
+     - not read
+   * - repair-19m
+     - ``705f136``, route-19's tree
+     - repair of every mode in one session
+     - -0.365 (placement estimate)
+     - -21.0
+     - 0.10
+     - n/a
+     - n/a
+     - not read
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
 one that did not.
@@ -208,6 +226,7 @@ Records:
    route_12e
    route_13
    route_15
+   metal2_fill
    clock_gates_12e
    fence
    clock_skew
