@@ -103,7 +103,11 @@ Open items, each with its figure in `signoff/pending`:
   `tdo` load is specified as 5 pF (commit `901107c`), inside the pad's
   tables. Neither has been through sign-off.
 - Metal2 coverage: four 800 um windows over the logic under 25% (M2Fil.h)
-  in route-15, the only DRC rule that fails.
+  in route-15, the only DRC rule that fails. The tiled fill of commit
+  `c1e0e04` reads 30.9% in the worst window of route-15's database and
+  passes the kit's density deck, and the gds stage takes 448 s instead of
+  2,664 s ([runs/metal2_fill.rst](runs/metal2_fill.rst)). It has not been
+  through sign-off's main deck or LVS.
 - CI passes 8 of 8 at commit `125b16c` but took 46 minutes on a loaded
   machine, against the 20-minute aim. Global placement with its repairs
   is most of it.
