@@ -172,12 +172,12 @@ Area is the standard-cell area of the last database.
      - not read
    * - repair-19m
      - ``705f136``, route-19's tree
-     - repair of every mode in one session
-     - -0.365 (placement estimate)
-     - -21.0
-     - 0.10
-     - n/a
-     - n/a
+     - global route (its repair stopped)
+     - -1.05 (global routes, before repair); -0.365 after the repair stage
+     - -188.6
+     - 0.10 (placement estimate)
+     - 0 after 7 extra iterations
+     - not reached
      - not read
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for

@@ -142,5 +142,12 @@ The usage of 65,535 is the router's counter at its limit, raised during
 the incremental routing that ``repair_timing`` drives. It was not
 investigated further in this run.
 
-Not run: global routing of the one-session repair, detailed routing,
-extraction, the ECO and sign-off.
+The one-session repair's database was then routed globally at 12 threads
+with the flow's ``global_route.tcl``. It needed 7 extra iterations (16 in
+route-18) and started at -1.05 ns (TNS -189 ns), against -1.73 ns (TNS
+-528 ns) for the sequential repair. The repair on the global routes began
+at -0.88 ns, worst at arbiter B's ``best_ghost``, and had not finished its
+first report after 25 minutes, when it was stopped to end the session.
+
+Not run: the end of that repair, detailed routing, extraction, the ECO and
+sign-off.
