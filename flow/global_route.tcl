@@ -80,8 +80,7 @@ global_route -congestion_iterations 30 \
 # Repair on the global routes
 # Detours at global routing make some nets far longer than the placement
 # estimate, and a weak driver on such a net lost up to 3.6 ns. Slew,
-# capacitance and setup are repaired again on the routed estimate, and the
-# moved and added cells are routed incrementally.
+# capacitance and setup are repaired again on the routed estimate.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set_max_transition 0.75 [current_design]
 set_propagated_clock [all_clocks]
@@ -89,9 +88,20 @@ estimate_parasitics -global_routing
 puts "groute: before repair"
 report_worst_slack -max
 report_tns
-global_route -start_incremental
+
+# Repair outside the incremental router
+# With the router in incremental mode, every move of repair_timing reroutes
+# its nets before the next is timed. In run route-19 that had not finished
+# after 25 minutes and once stopped on the router's usage counter
+# (GRT-0228). The moved and added cells are legalized and routed after each
+# repair, and their nets timed on the new routes.
 repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {2000 1000}
+global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
+global_route -start_incremental
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
 
