@@ -36,11 +36,12 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 # the same name replaces the parasitics of every scene that uses it.
 set ::extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract_both {db} {
-  set spef [file rootname $db].spef
-  exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -exit -threads [thread_count] \
-    $::extract_script >@ stdout 2>@ stderr
-  read_spef -name slow $spef
-  read_spef -name fast $spef
+  set slow_spef [file rootname $db]_slow.spef
+  set fast_spef [file rootname $db]_fast.spef
+  exec env EXTRACT_DB=$db EXTRACT_SPEF_SLOW=$slow_spef EXTRACT_SPEF_FAST=$fast_spef \
+    openroad -no_init -exit -threads [thread_count] $::extract_script >@ stdout 2>@ stderr
+  read_spef -name slow $slow_spef
+  read_spef -name fast $fast_spef
 }
 
 # Read the parasitics
@@ -69,7 +70,7 @@ foreach mode $modes {
 # Set the layer RC after the scenes
 # The RC is kept for each scene, and the resizer aborts when it estimates
 # a changed net for a scene that was defined after the RC was set.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Report every mode at both corners
 # A scene without a single timed path means that its mode did not load,

@@ -159,7 +159,7 @@ odb::dbRegion_destroy $region
 # nets, so the two are freed while the scan enable tree is buffered.
 if {[info exists ::env(PNR_SDC)] && $::env(PNR_SDC) ne ""} {
   read_sdc $::env(PNR_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/wire_rc.tcl
 
   # Hold data slew to 0.75 ns
   # With the Liberty limit of 2.5 ns, repair chained sg13g2_buf_1 cells on the

@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/floorplan.tcl flow/pinout.tcl flow/macro
   $(TECH_LEF) $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS) $(PNR_LIBS)
 SCAN_INPUTS := $(PNR_DIR)/floorplan.odb flow/scan_replace.tcl $(PNR_LIBS)
 PDN_INPUTS := $(PNR_DIR)/scan.odb flow/pdn.tcl
-PLACE_INPUTS := $(PNR_DIR)/pdn.odb flow/place.tcl $(PNR_LIBS) $(PNR_SDC) constraints/common.tcl
+PLACE_INPUTS := $(PNR_DIR)/pdn.odb flow/place.tcl flow/wire_rc.tcl $(PNR_LIBS) $(PNR_SDC) constraints/common.tcl
 STITCH_INPUTS := $(PNR_DIR)/place.odb flow/scan_stitch.tcl flow/macro_rows.tcl
 DPLACE_INPUTS := $(PNR_DIR)/stitch.odb flow/detail_place.tcl
 
@@ -93,7 +93,7 @@ check-floorplan: $(PNR_DIR)/dplace.odb
 	python3 scripts/check_floorplan.py --odb $< --start $(PNR_DIR)/floorplan.odb --chains $(PNR_DIR)/chains.txt --flow flow
 
 # Placed timing in the mode given by PNR_SDC, at the slow corner
-REPORT_INPUTS := $(PNR_DIR)/dplace.odb flow/report_place.tcl $(PNR_SDC) constraints/common.tcl
+REPORT_INPUTS := $(PNR_DIR)/dplace.odb flow/report_place.tcl flow/wire_rc.tcl $(PNR_SDC) constraints/common.tcl
 
 $(PNR_DIR)/place_timing.hash: $(PNR_DIR)/dplace.odb FORCE
 	$(call stamp,$(REPORT_INPUTS))
@@ -120,10 +120,10 @@ REPAIR_MODES ?= func bist tap shift capture
 MODE_SDCS := $(foreach mode,$(REPAIR_MODES),constraints/$(mode).sdc) constraints/common.tcl
 
 CTS_INPUTS := $(PNR_DIR)/dplace.odb flow/cts.tcl flow/macro_rows.tcl $(PNR_LIBS) $(PNR_SDC) constraints/common.tcl
-REPAIR_INPUTS := $(PNR_DIR)/cts.odb flow/repair.tcl $(MODE_SDCS)
-GROUTE_INPUTS := $(PNR_DIR)/repair.odb flow/global_route.tcl $(PNR_SDC) constraints/common.tcl
+REPAIR_INPUTS := $(PNR_DIR)/cts.odb flow/repair.tcl flow/wire_rc.tcl $(MODE_SDCS)
+GROUTE_INPUTS := $(PNR_DIR)/repair.odb flow/global_route.tcl flow/wire_rc.tcl $(PNR_SDC) constraints/common.tcl
 ROUTE_INPUTS := $(PNR_DIR)/groute.odb flow/route.tcl
-ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/extract.tcl $(MODE_SDCS)
+ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/extract.tcl flow/wire_rc.tcl $(MODE_SDCS)
 FINISH_INPUTS := $(PNR_DIR)/eco.odb flow/finish.tcl
 GDS_INPUTS := $(PNR_DIR)/final_stream.gds flow/seal_fill.sh flow/fill.py
 

@@ -5,7 +5,7 @@ foreach lib $::env(PNR_LIBS) {
   read_liberty $lib
 }
 read_sdc $::env(PNR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 
 # Estimate wires from the placement with ideal clocks
 estimate_parasitics -placement

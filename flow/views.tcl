@@ -31,8 +31,12 @@ read_sdc constraints/func.sdc
 step_done "database and libraries read"
 
 # Extract the wires
+# The rules are nominal only, so the slow and fast corners take their
+# capacitance times 1.12 and 0.88, as sign-off does.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $rc_scale -gndc_factor $rc_scale
 write_spef $out/sandpiper_$corner.spef
 read_spef $out/sandpiper_$corner.spef
 step_done "SPEF written"
