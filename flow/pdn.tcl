@@ -65,32 +65,61 @@ foreach feed $feeds {
   }
   add_pdn_stripe -grid core_grid -layer $layer -width $spine_width -nets $net \
     -offset $offset -pitch 4000 -number_of_straps 1 -extend_to_core_ring
-  dict lappend spines $layer $offset
+  dict lappend spines $layer [list $offset $net]
 }
 
 # Fill in the mesh between the spines
 # TopMetal1 straps are narrow and close, because each one drops a via stack
 # to every rail of its net, and TopMetal2 straps carry the current across the
 # core. A strap keeps 5 um from a spine and from the pad stub on its axis.
+# A strap that falls on a spine of its own net is left out. One that falls on
+# a spine of the other net goes on both sides of it instead, because rails
+# can end at an SRAM on either side. Dropped there, it left the VSS rails
+# between a VDD spine and an SRAM fed from one end only, and a row of clock
+# buffers 15 to 50 um from the last via read 34.8 mV in run route-20.
+proc spine_clear {layer place clearance} {
+  foreach spine [dict get $::spines $layer] {
+    if {abs($place - [lindex $spine 0]) < $clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+set moved 0
 foreach {layer span strap_width strap_pitch} [list \
     TopMetal1 [expr {$core_x1 - $core_x0}] 5.0 60.0 \
     TopMetal2 [expr {$core_y1 - $core_y0}] 10.0 80.0] {
   set clearance [expr {($spine_width + $strap_width) / 2.0 + 5.0}]
   foreach {net start} [list VDD 37.5 VSS [expr {37.5 + $strap_pitch / 2.0}]] {
     for {set offset $start} {$offset < $span - $strap_width} {set offset [expr {$offset + $strap_pitch}]} {
-      set free 1
+      set places [list $offset]
       foreach spine [dict get $spines $layer] {
-        if {abs($offset - $spine) < $clearance} {
-          set free 0
+        lassign $spine spine_offset spine_net
+        if {abs($offset - $spine_offset) >= $clearance} {
+          continue
         }
+        if {$spine_net eq $net} {
+          set places {}
+          break
+        }
+        set places {}
+        foreach side {-1 1} {
+          set place [expr {$spine_offset + $side * $clearance}]
+          if {[spine_clear $layer $place $clearance] && $place > 0 && $place < $span - $strap_width} {
+            lappend places $place
+            incr moved
+          }
+        }
+        break
       }
-      if {$free} {
+      foreach place $places {
         add_pdn_stripe -grid core_grid -layer $layer -width $strap_width -nets $net \
-          -offset $offset -pitch 4000 -number_of_straps 1 -extend_to_core_ring
+          -offset $place -pitch 4000 -number_of_straps 1 -extend_to_core_ring
       }
     }
   }
 }
+utl::info FLW 33 "Placed $moved straps beside spines of the other net."
 
 # Connect the layers
 # A stack down to a rail is cut to 8 columns (3.3 um) under every strap, spine
