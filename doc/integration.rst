@@ -10,8 +10,8 @@ in :doc:`chains`. Port timing, registers and reset effects are specified in
 :doc:`interface`. Production test, the memory BIST and the tester sequences
 are described in :doc:`test`.
 
-The figures on this page come from run route-15 (commit ``4baff53``), the
-last run that went through sign-off. The design is not signed off, and the
+The figures on this page come from run route-20 (commit ``7c6f2a2``), the
+run that release 1.0 is built from. The design is not signed off, and the
 open items are listed at the end. Power and IR-drop figures rest on the
 typical corner alone or on vectorless activity, so they are estimates.
 
@@ -69,30 +69,30 @@ Power
        the sustained workload of the testbench at 120 MHz. Typical corner,
        activity from a simulation without cell delays, so glitch power is
        left out.
-     - 70.3 mW
-     - 11.7 mA
+     - 74.0 mW
+     - 12.3 mA
    * - Function, full load
      - ``make ir-drop``, vectorless. Every register and input toggles 0.5
        times a cycle at 120 MHz and every SRAM reads in every cycle.
        Typical corner.
-     - 297.0 mW (cells 237.9 mW, SRAMs 59.1 mW)
-     - 49.5 mA
+     - 310.2 mW (cells 251.1 mW, SRAMs 59.1 mW)
+     - 51.7 mA
    * - Scan shift
      - ``make ir-drop``, vectorless. Every register toggles in every cycle
        at 25 MHz and every SRAM writes in every cycle. Typical corner.
-     - 91.3 mW (cells 74.1 mW, SRAMs 17.2 mW)
-     - 15.2 mA
+     - 94.4 mW (cells 77.2 mW, SRAMs 17.2 mW)
+     - 15.7 mA
 
-All three figures are estimates from route-15. Size the board's core supply
+All three figures are estimates from route-20. Size the board's core supply
 for the full-load case, which is an upper bound, and expect about the
-workload figure in operation. The clock tree takes 23.5 mW of the workload
+workload figure in operation. The clock tree takes 26.2 mW of the workload
 power. Function binds over shift, because half a toggle per cycle at
 120 MHz is more than one toggle per cycle at 25 MHz.
 
-In route-15, at 1.25 times the full-load power, the static drop on the die
-is 16.0 mV on VDD and 22.4 mV on VSS against the 24 mV limit
-(``make ir-drop``). At the workload power the sign-off IR check reads
-2.2 mV on VDD and 2.5 mV on VSS. Both solves are static, feed each rail at its pads and leave out the
+In route-20, at 1.25 times the full-load power, the static drop on the die
+is 19.0 mV on VDD and 34.8 mV on VSS against the 24 mV limit
+(``make ir-drop``). VSS fails on one rail segment, listed below. At the
+workload power the sign-off IR check reads at most 3.4 mV. Both solves are static, feed each rail at its pads and leave out the
 pads' own current.
 
 The I/O supply was not analysed. Its largest load is the 16 track
@@ -116,21 +116,21 @@ needs no compensation on the board.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Clock tree, route-15, extracted wires
+   * - Clock tree, route-20, extracted wires
      - Slow
      - Typical
      - Fast
    * - Register insertion (limit 3.5 ns)
-     - 2.58 to 3.30 ns
-     - not recorded
-     - not recorded
+     - 2.73 to 3.19 ns
+     - 1.77 to 2.10 ns
+     - 1.22 to 1.46 ns
    * - Skew (limit 0.6 ns)
-     - 0.716 ns (fails)
-     - 0.469 ns
-     - 0.332 ns
+     - 0.461 ns
+     - 0.330 ns
+     - 0.239 ns
 
-The 77 port registers arrive at most 0.263 ns before the mean of the
-``clk`` registers at the slow corner.
+Sign-off's check of the port registers against the mean ``clk`` arrival
+passes at every corner.
 
 ``bx_strobe`` is a data input, sampled at every rising edge of ``clk`` and
 timed single-cycle against it. Drive it high for the first core cycle of
@@ -210,14 +210,11 @@ word per crossing.
        next.
    * - ``tdo``
      - Changes on the falling edge of ``tck``, valid 20 ns before the next
-       rising edge into 10 pF. Tri-stated outside Shift-IR and Shift-DR.
+       rising edge into 5 pF. Tri-stated outside Shift-IR and Shift-DR.
 
-In route-15 the track outputs meet their 12 ns with 3.37 ns to spare at the
-slow corner, and the tightest input hold in function is 0.035 ns
-(``hit_b[15]``). The worst setup miss of that run lies inside the core.
-Keep the board load on ``tdo``, trace included, at or below 9.8 pF,
-because the pad's timing tables end at 10 pF and the bond pad adds
-0.17 pF.
+In route-20 every input and output budget passes at every corner, and
+the setup misses of that run lie inside the core. Keep the board load on
+``tdo``, trace included, at or below 5 pF, as :doc:`interface` states.
 
 In test mode every port is single-cycle at 40 ns. Inputs must be valid
 from 11 ns after a rising edge until 2 ns after the next, ``trk_out`` is
@@ -228,7 +225,7 @@ Latency
 
 A track word leaves the chip 30 core cycles (10 crossings) after the
 crossing of the hit word that completed it, with no variation. The sign-off
-bench measured 30 cycles in every run of route-15. The word is launched by
+bench measured 30 cycles in every run of route-20. The word is launched by
 the edge that starts its crossing and held for the whole crossing, so sample
 it at the edge that ends the crossing. Until lock, and for batches that lie
 before the first locked crossing, ``trk_out`` carries ``16'h0000``.
@@ -301,38 +298,29 @@ Open items
    :widths: 22 40 38
 
    * - Item
-     - Figure in route-15
+     - Figure in route-20
      - Effect on integration
    * - Setup in func, bist and tap, slow corner
-     - -1.37 ns, 732 endpoints, TNS -189 ns, from bank A's template
-       broadcast into tile 4's first match stage
-     - 120 MHz is not signed off at 1.08 V and 125 C. The fence of
-       superlayer B took the global-route figure from -0.72 ns (route-14)
-       to -0.36 ns (route-17) but has not been through detailed routing.
-   * - Hold in shift and capture
-     - -0.12 ns at the slow corner from ``hit_b[0]`` into the first cell of
-       chain 4, -0.004 ns at the fast corner into the BIST request
-       synchroniser
-     - Scan input 4 needs about 0.12 ns more hold than the 2 ns budget
-       until the ECO in every mode has run through routing.
-   * - Clock skew, slow corner
-     - 0.716 ns against 0.6 ns, insertion within 3.5 ns
-     - The sign-off timing above already includes it. Typical and fast
-       corners pass.
+     - -1.69 ns, 961 endpoints, TNS -395 ns, inside the core (bank B's
+       tiles into arbiter B's history, and registers that drive every tile
+       of a bank)
+     - 120 MHz is not signed off at 1.08 V and 125 C. The typical corner
+       passes with 2.32 ns to spare.
+   * - Removal in shift and capture
+     - -0.003 ns at the slow corner from ``rst_n`` into the reset
+       synchroniser's second stage
+     - The miss is 3 ps of the 2 ns input hold on ``rst_n`` in test mode.
    * - Pin slew and capacitance
-     - 32 pins over the slew limit (worst 1.31 ns against 0.595 ns on the
-       template SRAMs' data inputs), 15 over the capacitance limit
-       (``tdo`` pad 10.17 pF against 10 pF, repair buffers up to 390 fF)
-     - Keep the ``tdo`` load at or below 9.8 pF.
-   * - Metal2 coverage (M2Fil.h)
-     - Four 800 um windows over the logic under 25%
-     - The only DRC rule that fails. The 1,009 Pad.fR markers where a bond
-       pad meets its I/O cell are not counted.
-   * - Segment cancellation (item S4 of :doc:`design_review`)
-     - A later, better segment does not cancel an earlier, worse one that
-       shares a wire
-     - Both segments are reported and can reach pairing, as
-       :doc:`interface` specifies.
+     - 13 pins at 2.566 ns against 2.507 ns, 4 repair buffers at up to
+       400 fF against 300 fF
+     - None at the ports. All pad loads pass.
+   * - Clock pin slew, typical corner
+     - 5 lockup latch gates at up to 164.8 ps against 150 ps
+     - None at the ports. Scan shift passes on the routed netlist.
+   * - Static IR drop
+     - VSS 34.8 mV against 24 mV on one rail segment beside the south VDD
+       spine, at 1.25 times the full-load power
+     - The drop is local. Supply sizing on the board is not affected.
    * - Not analysed
      - I/O supply current, the drop inside the pads, power at the slow and
        fast corners

@@ -179,6 +179,15 @@ Area is the standard-cell area of the last database.
      - 0 after 7 extra iterations
      - not reached
      - not read
+   * - route-20
+     - ``7c6f2a2``
+     - sign-off (SIGNOFF FAIL), release 1.0
+     - -1.69 (sign-off, slow corner)
+     - -394.6
+     - -0.003 (removal, shift and capture)
+     - 0 after 7 extra iterations
+     - 0 (sign-off DRC and LVS pass)
+     - 1.55
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
 one that did not.
@@ -233,3 +242,4 @@ Records:
    route_18
    route_19
    lockups
+   route_20

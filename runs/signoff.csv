@@ -3,18 +3,18 @@ sandpiper,bench_latency_cycles,30
 sandpiper,bench_offered_batches,163
 sandpiper,bench_pairs_offered,3.53
 sandpiper,bench_pairs_per_crossing,3
-sandpiper,cell_area_um2,1.49594e+06
+sandpiper,cell_area_um2,1.54966e+06
 sandpiper,core_area_um2,3.83651e+06
-sandpiper,die_area_um2,7.6176e+06
-sandpiper,excepted_endpoints,1072
+sandpiper,die_area_um2,7617600
+sandpiper,excepted_endpoints,1062
 sandpiper,exceptions,51
-sandpiper,hold_slack_ns,-0.118466
+sandpiper,hold_slack_ns,-0.002581
 sandpiper,latency_spread_cycles,0
 sandpiper,max_delays_ns,8.333
 sandpiper,multicycles,5
 sandpiper,period_ns,8.333
-sandpiper,power_mw,70.3438
-sandpiper,setup_slack_ns,-1.37438
-sandpiper,synth_cells,140854
-sandpiper,timed_endpoints,133861
-sandpiper,wire_length_um,7.31507e+06
+sandpiper,power_mw,74.0316
+sandpiper,setup_slack_ns,-1.69003
+sandpiper,synth_cells,146414
+sandpiper,timed_endpoints,129038
+sandpiper,wire_length_um,7.34639e+06

@@ -10,44 +10,46 @@ that completed it. The chip is built in IHP SG13G2 at 120 MHz as one flat
 block, `sandpiper`, with its pad ring (92 pads), ten SRAM macros, full scan in
 eight chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout, run route-15](runs/layout.png)
+![Final layout of run route-20: pads, SRAMs, cells by unit and the grid](runs/layout.png)
 
-The design is **not signed off**. Run route-15 built everything from a
-clean checkout of commit `4baff53` with `make signoff`: synthesis, routing
-with no violation and no antenna, the ECO, fill, seal ring, GDS, the
-hand-off views and `signoff run` in all five modes and three corners,
-followed by the project's own checks. The sign-off verdict and each miss
-are in [runs/route_15.rst](runs/route_15.rst), and its figures are the
-latest signed-off figures below. The fixes that followed have been taken
-through global routing only (route-18 and route-19). Setup in func, bist and tap
-still fails at the slow corner (-1.37 ns), as do hold in shift and capture
-(-0.12 ns), pin slew and capacitance, Metal2 coverage in four 800 um
-windows (M2Fil.h), and the project's clock skew check at the slow corner
-(0.716 ns against 0.6 ns). LVS, routing, antennas, the sign-off clock
-check, the grid and IR drop pass. The RTL is frozen at commit `9f42267`.
+The design is **not signed off**. Release 1.0 is run route-20, a `make
+signoff` from a clean checkout of commit `7c6f2a2` in 186 minutes:
+synthesis, placement, the clock tree, repair in all five modes, routing with
+no violation and no antenna, the ECO, fill, seal ring, GDS, the hand-off
+views and their readback, `signoff run` in all five modes and three
+corners, and the project's own checks ([runs/route_20.rst](runs/route_20.rst)).
+DRC and LVS are clean on the GDS with seal ring and fill, and clock skew,
+scan shift, gate-level BIST, hold-buffer area and the four-state simulation
+pass. Setup in func, bist and tap fails at the slow corner (-1.69 ns), as
+do a removal check in shift and capture (-0.003 ns), a few slew and
+capacitance items, the clock pin slew of five lockup latches, and the
+project's IR-drop check on one VSS rail segment. The RTL is frozen at
+commit `9f42267`.
 
 ## Targets and results
 
-Each row names the run that its figure comes from. Runs are listed in [runs/index.rst](runs/index.rst).
+Each row names the run that its figure comes from. Runs are listed in
+[runs/index.rst](runs/index.rst), and `runs/signoff.csv` holds route-20's
+sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -1.37 ns, 732 endpoints, TNS -189 ns, after the ECO (-2.66 ns in route-12e) | route-15 |
-| Shift and capture, slow corner | 40 ns, setup closed | closed | route-15 |
-| Hold, slow and fast corners | closed in every mode | func, bist, tap: closed; shift and capture: -0.12 ns slow (`hit_b[0]` into chain 4), -0.004 ns fast | route-15 |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -1.69 ns, 961 endpoints, TNS -395 ns (fails) | route-20 |
+| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.27 ns | route-20 |
+| Hold, slow and fast corners | closed in every mode | hold closed in every mode (+0.042 ns worst); removal -0.003 ns in shift and capture, `rst_n` into the reset synchroniser (fails) | route-20 |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
-| Instances | about 32,000 (estimate) | 71,620 logic cells, 9,672 flops at the RTL freeze (route-15: 68,901 and 8,988; 91,468 placed) | route-19 synthesis, CELLS_PER_SL = 12 |
-| Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 54.6% once placed | route-12e |
-| Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-12d |
-| Scan chains | 8, lengths within 1% | 8 chains of 1,209 cells, 744 lockup latches, stitched by clock branch (route-15: 1,600) | route-19 stitching |
-| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-15 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow: 2.58 to 3.30 ns, skew 0.716 ns (fails); typical 0.469 ns, fast 0.332 ns; extracted wires | route-15 |
-| Hold buffers | under 8% of cell area | 0.11% on the final database | route-15 |
-| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-15 |
-| Static IR drop | 2% per rail at 1.25 times the higher power | func map: VDD 16.0 mV, VSS 22.4 mV; shift map: VDD 15.2 mV, VSS 18.6 mV; each against 24 mV at 1.25 times 297.0 mW, the higher total (func, vectorless; shift 91.3 mW); sign-off `ir` passes | route-15 database, both maps solved after the run |
-| Detailed routing | no violation | none, and no antenna after the ECO; sign-off routing check passes | route-15 |
-| DRC and LVS | clean with seal ring and fill | DRC: only Metal2 coverage in 4 windows of 800 um (M2Fil.h); LVS: clean | route-15 |
+| Instances | about 32,000 (estimate) | 71,620 logic cells, 9,672 flops, 98,087 placed cells | route-20, CELLS_PER_SL = 12 |
+| Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 60.8% once routed | route-12e, route-20 |
+| Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-20 |
+| Scan chains | 8, lengths within 1% | 8 chains of 1,209 cells, 744 lockup latches, stitched by clock branch | route-20 |
+| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-20 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 2.73 to 3.19 ns, skew 0.461 ns; typical 0.330 ns; fast 0.239 ns | route-20 |
+| Hold buffers | under 8% of cell area | 0.27% | route-20 |
+| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-20 |
+| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 19.0 mV, VSS 34.8 mV; shift map VDD 16.0 mV, VSS 31.2 mV; against 24 mV at 1.25 times 310 mW (func, vectorless); VSS fails on one rail segment; sign-off `ir` passes | route-20 |
+| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-20 |
+| DRC and LVS | clean with seal ring and fill | both clean | route-20 |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
 set the number of match cells per superlayer to 12, the lowest allowed, and
@@ -62,55 +64,37 @@ all passing in the sign-off command's bench check), mutants and coverage,
 the four-state simulation, constraints for the five modes with crossing
 entries for sign-off, synthesis, the floorplan with the pad ring and macros,
 the power grid, scan replacement and stitching, placement, the clock tree,
-repair in every mode, global and detailed routing, fill, seal ring and GDS.
-The project's own checks for scan shift, gate-level BIST, clock insertion
-and skew, hold-buffer area and IR drop are written and seen to fail on bad
-inputs. Design review S4 is closed: a later, better segment cancels an
-earlier, worse one that shares a wire, with its pairs (commit `9f42267`).
-BIST is seen to fail: a stuck-at bit or a coupling pair injected into each
-SRAM in turn is reported through the TAP as exactly that memory, in the RTL
-bench and on the routed netlist. The hand-off views are built and read
-back by `make signoff`, and `doc/` holds the pinout, the chain
-description, the production test and BIST description with tester
-tables, and the integration notes. No ATPG tool is installed here, so no
-stuck-at pattern set or fault coverage exists.
+repair in every mode, global and detailed routing, fill, seal ring and GDS,
+with DRC and LVS clean. The project's own checks for scan shift, gate-level
+BIST, clock insertion and skew, hold-buffer area and IR drop are written
+and seen to fail on bad inputs. BIST is seen to fail: a stuck-at bit or a
+coupling pair injected into each SRAM in turn is reported through the TAP
+as exactly that memory, in the RTL bench and on the routed netlist. The
+hand-off views are built and read back by `make signoff`, and `doc/` holds
+the pinout, the chain description, the production test and BIST
+description with tester tables, and the integration notes, generated from
+route-20. CI passes 8 of 8 in 19 minutes on this machine. No ATPG tool is installed here, so no stuck-at pattern set or
+fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Setup in func, bist and tap: -1.37 ns at sign-off in route-15. The RTL
-  now gives each group of three match tiles its own copy of the template
-  row (commit `a32e72b`), and global placement pads every cell by one site
-  (commit `d5bea51`), which took the rows under the template SRAMs from 85
-  to 93% cell area down to 40 to 55%. Route-19 shows the next cause: the
-  repair of one mode at a time does not converge. Func read -0.36 ns after
-  its own repair and ended at -1.36 ns after the repairs of the other
-  modes, with arbiter B's history entries as the worst class. The repair
-  now times all five modes in one session (commit `705f136`), which read
-  -0.365 ns (TNS -21 ns) on the same database; that has not yet been
-  routed. Route-19's global routing stopped on a router error (GRT-0228)
-  inside its repair (see [runs/route_19.rst](runs/route_19.rst)).
-- Hold in shift and capture: -0.12 ns in route-15 from `hit_b[0]` into
-  the first cell of chain 4, and -0.004 ns at the fast corner into the
-  BIST request synchroniser. Shift now checks only scan data (commit
-  `125b16c`), and the ECO repairs every mode, which has not yet run to its
-  end.
-- Clock skew at the slow corner: 0.716 ns against 0.6 ns in route-15. The
-  tree is now balanced on the extracted wire load and the SRAM clock pins
-  are held 0.3 ns early (commit `4d38899`). That reads 0.317 ns on one
-  placement's estimate, not yet on routed wires.
-- Pin slew and capacitance: the template SRAMs' data and BIST inputs and a
-  few repair buffers in route-15. Repair now keeps a 20% margin, and the
-  `tdo` load is specified as 5 pF (commit `901107c`), inside the pad's
-  tables. Neither has been through sign-off.
-- Metal2 coverage: four 800 um windows over the logic under 25% (M2Fil.h)
-  in route-15, the only DRC rule that fails. The tiled fill of commit
-  `c1e0e04` reads 30.9% in the worst window of route-15's database and
-  passes the kit's density deck, and the gds stage takes 448 s instead of
-  2,664 s ([runs/metal2_fill.rst](runs/metal2_fill.rst)). It has not been
-  through sign-off's main deck or LVS.
-- CI passes 8 of 8 at commit `125b16c` but took 46 minutes on a loaded
-  machine, against the 20-minute aim. Global placement with its repairs
-  is most of it.
+- Setup in func, bist and tap: -1.69 ns at sign-off in route-20, after
+  -1.37 ns in route-15 and a global route at -1.05 ns in route-19's
+  one-session repair, three runs with different fixes (template row copies,
+  padded placement, repair of every mode in one session). On route-20's
+  database the flow's own timing reads -1.19 ns with nominal parasitics and
+  -1.69 ns with sign-off's slow-corner capacitance (1.12 times nominal), so
+  every repair aimed short. The main classes are bank B's tiles into arbiter
+  B's history, across template row A, and bank-wide registers (`new_origin`,
+  `group_skip`, `expire`, `phase`) that drive every tile in one cycle.
+- Removal in shift and capture: -0.003 ns from `rst_n` into the reset
+  synchroniser's second stage at the slow corner.
+- Slew on 13 pins (2.566 ns against 2.507 ns) and capacitance on 4 repair
+  buffers (up to 400 fF against 300 fF), from the same nominal wire load.
+- Clock pin slew at the typical corner on 5 lockup latch gates (up to
+  164.8 ps against 150 ps).
+- IR drop: VSS 34.8 mV against 24 mV on one rail segment beside the south
+  VDD spine, where the grid dropped a VSS strap.
 
 ## Using the repository
 
