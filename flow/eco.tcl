@@ -131,6 +131,8 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   if {$hold_slack < 0.0} {
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
   }
+  report_parasitic_annotation
+  report_modes repaired
 
   # Legalize the new and resized cells alone
   # Unchanged cells are locked around the placer, so only the patch moves. A
@@ -149,6 +151,28 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # Report how far the legalizer moved the patch
+  set moved 0
+  set far 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [lindex [dict get $before $name] 0] x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [$block dbuToMicrons [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+    if {$distance > 0} {
+      incr moved
+      if {$distance > 10.0} {
+        incr far
+      }
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  utl::info FLW 82 [format "Legalization moved %d cells of the patch, %d of them over 10 um, the farthest %.1f um." $moved $far $farthest]
 
   # Destroy the wires of every net whose pins changed or moved
   set touched 0
