@@ -29,41 +29,13 @@ foreach mode $modes {
 }
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# Extract a saved database and annotate both corners
-# Extraction runs in a session of its own, because extract_parasitics
-# rewrites the router's wires, and the router then stops on the
-# non-orthogonal segments that it leaves (DRT-1010). A second read under
-# the same name replaces the parasitics of every scene that uses it.
-set ::extract_script [file join [file dirname [info script]] extract.tcl]
-proc extract_both {db} {
-  set slow_spef [file rootname $db]_slow.spef
-  set fast_spef [file rootname $db]_fast.spef
-  exec env EXTRACT_DB=$db EXTRACT_SPEF_SLOW=$slow_spef EXTRACT_SPEF_FAST=$fast_spef \
-    openroad -no_init -exit -threads [thread_count] $::extract_script >@ stdout 2>@ stderr
-  read_spef -name slow $slow_spef
-  read_spef -name fast $fast_spef
-}
-
-# Read the parasitics
-# Sign-off's SPEF is taken when a sign-off run has written it, and the
-# router's own extraction otherwise.
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/slow_1p08V_125C.spef] && [file exists $spef_dir/fast_1p32V_m40C.spef]} {
-  read_spef -name slow $spef_dir/slow_1p08V_125C.spef
-  read_spef -name fast $spef_dir/fast_1p32V_m40C.spef
-  puts "eco: parasitics from $spef_dir"
-} else {
-  extract_both $::env(PNR_DIR)/route.odb
-  puts "eco: parasitics extracted from the routed database"
-}
-
 # Time every mode at both corners
 # The output pads' board load (set_load) is not applied in a session with
 # modes in this OpenROAD build, so paths to trk_out and tdo are reported
 # up to 7 ns early here. Sign-off times them with the load.
 foreach mode $modes {
   foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $views($corner) -spef $corner
+    define_scene ${mode}_$corner -mode $mode -liberty $views($corner)
   }
 }
 
@@ -71,6 +43,45 @@ foreach mode $modes {
 # The RC is kept for each scene, and the resizer aborts when it estimates
 # a changed net for a scene that was defined after the RC was set.
 source [file join [file dirname [info script]] wire_rc.tcl]
+
+# Estimate every net, then annotate the extracted wires over the estimate
+# The resizer estimates the nets that it changes only once a placement
+# estimate has set its source. Without one, a net whose pins it swapped kept
+# part of its old annotation and timed short: in route-20 the ECO read
+# -0.51 ns in its own session and -1.19 ns once extracted again. The
+# estimate gives each scene parasitics under its own name, and the SPEF of
+# the scene's corner is read into them.
+estimate_parasitics -placement
+proc annotate {slow_spef fast_spef} {
+  foreach mode $::modes {
+    read_spef -name ${mode}_slow $slow_spef
+    read_spef -name ${mode}_fast $fast_spef
+  }
+}
+
+# Extract a saved database in a session of its own
+# extract_parasitics rewrites the router's wires, and the router then stops
+# on the non-orthogonal segments that it leaves (DRT-1010).
+set ::extract_script [file join [file dirname [info script]] extract.tcl]
+proc extract_both {db} {
+  set slow_spef [file rootname $db]_slow.spef
+  set fast_spef [file rootname $db]_fast.spef
+  exec env EXTRACT_DB=$db EXTRACT_SPEF_SLOW=$slow_spef EXTRACT_SPEF_FAST=$fast_spef \
+    openroad -no_init -exit -threads [thread_count] $::extract_script >@ stdout 2>@ stderr
+  annotate $slow_spef $fast_spef
+}
+
+# Read the parasitics
+# Sign-off's SPEF is taken when a sign-off run has written it, and the
+# router's own extraction otherwise.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if {$spef_dir ne "" && [file exists $spef_dir/slow_1p08V_125C.spef] && [file exists $spef_dir/fast_1p32V_m40C.spef]} {
+  annotate $spef_dir/slow_1p08V_125C.spef $spef_dir/fast_1p32V_m40C.spef
+  puts "eco: parasitics from $spef_dir"
+} else {
+  extract_both $::env(PNR_DIR)/route.odb
+  puts "eco: parasitics extracted from the routed database"
+}
 
 # Report every mode at both corners
 # A scene without a single timed path means that its mode did not load,
@@ -198,8 +209,11 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 
   # Route the patch in detail
   # A pin of the patch can find every access point taken by old wires
-  # (DRT-1231). A resized cell then gets its old master back, the wires of
-  # every net within 2 um of the cell are destroyed, and the route runs again.
+  # (DRT-1231). The wires of every net within 2 um of its cell are then
+  # destroyed and the route runs again. A resized cell gets its old master
+  # back only when its pin fails a second time, because the master is
+  # usually the fix.
+  set failed_pins {}
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]
@@ -214,9 +228,11 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
     foreach {line pin} $pins {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       set name [$inst getName]
-      if {[dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
+      if {$pin in $failed_pins && [dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 1]} {
         $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 1]]
+        utl::info FLW 83 "Restored the master of $name."
       }
+      lappend failed_pins $pin
       set box [$inst getBBox]
       set margin [expr {2 * [$block getDbUnitsPerMicron]}]
       set cleared 0
