@@ -106,19 +106,44 @@ report_modes before
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
-# Patch only when a path fails
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+# Record every instance and its place
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Upsize the drivers of clock pins with slow edges
+# Sign-off holds clock pins to 150 ps at the typical corner, about 230 ps
+# at the slow one. In route-20 five lockup latches failed it, on leaf nets
+# with long wires. A buffer or inverter whose sinks see over 190 ps here
+# takes the next drive strength of its kind.
+set clock_slew_limit 0.19
+set upsized {}
+set sinks [concat [all_registers -edge_triggered -cells] [all_registers -level_sensitive -cells]]
+foreach pin [get_pins -of_objects $sinks -filter "is_clock"] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $clock_slew_limit} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set name [[$driver getInst] getName]
+  if {$name in $upsized || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[[$driver getInst] getMaster] getName] -> kind size] || $size >= 16} {
+    continue
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */${kind}_[expr {$size * 2}]] 0]
+  lappend upsized $name
+  utl::info FLW 84 [format "Upsized %s to %s_%d for %.0f ps at %s." $name $kind [expr {$size * 2}] [expr {$slew * 1000}] [get_full_name $pin]]
+}
+
+# Patch only when a path or a clock pin fails
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [llength $upsized] == 0} {
   puts "eco: no violation, the database is passed on unchanged"
   write_db $::env(PNR_DIR)/eco.odb
 } else {
-  set block [ord::get_db_block]
-
-  # Record every instance and its place
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
   # Repair on the extracted wires in all modes at once
   # The resizer sees every scene, so a hold buffer for shift or capture is
   # kept off paths that are short of setup in func, bist or tap.
