@@ -113,13 +113,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Upsize the drivers of clock pins with slow edges
+# Find the clock drivers to upsize
 # Sign-off holds clock pins to 150 ps at the typical corner, about 230 ps
 # at the slow one. In route-20 five lockup latches failed it, on leaf nets
 # with long wires. A buffer or inverter whose sinks see over 190 ps here
-# takes the next drive strength of its kind.
+# takes the next drive strength of its kind, after the timing repair,
+# because the resizer refuses to start on nets that were changed outside it
+# (EST-0104).
 set clock_slew_limit 0.19
-set upsized {}
+set clock_upsizes [dict create]
 set sinks [concat [all_registers -edge_triggered -cells] [all_registers -level_sensitive -cells]]
 foreach pin [get_pins -of_objects $sinks -filter "is_clock"] {
   set slew [get_property $pin slew_max]
@@ -131,16 +133,15 @@ foreach pin [get_pins -of_objects $sinks -filter "is_clock"] {
     continue
   }
   set name [[$driver getInst] getName]
-  if {$name in $upsized || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[[$driver getInst] getMaster] getName] -> kind size] || $size >= 16} {
+  if {[dict exists $clock_upsizes $name] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[[$driver getInst] getMaster] getName] -> kind size] || $size >= 16} {
     continue
   }
-  replace_cell [get_cells $name] [lindex [get_lib_cells */${kind}_[expr {$size * 2}]] 0]
-  lappend upsized $name
-  utl::info FLW 84 [format "Upsized %s to %s_%d for %.0f ps at %s." $name $kind [expr {$size * 2}] [expr {$slew * 1000}] [get_full_name $pin]]
+  dict set clock_upsizes $name ${kind}_[expr {$size * 2}]
+  utl::info FLW 84 [format "Clock driver %s goes to %s_%d for %.0f ps at %s." $name $kind [expr {$size * 2}] [expr {$slew * 1000}] [get_full_name $pin]]
 }
 
 # Patch only when a path or a clock pin fails
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [llength $upsized] == 0} {
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0} {
   puts "eco: no violation, the database is passed on unchanged"
   write_db $::env(PNR_DIR)/eco.odb
 } else {
@@ -166,6 +167,11 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [llength $upsized] == 0} {
   }
   if {$hold_slack < 0.0} {
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+  }
+
+  # Upsize the clock drivers
+  dict for {name master} $clock_upsizes {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
   }
   report_parasitic_annotation
   report_modes repaired
