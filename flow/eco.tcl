@@ -29,46 +29,19 @@ foreach mode $modes {
 }
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# Time every mode at both corners
-# The output pads' board load (set_load) is not applied in a session with
-# modes in this OpenROAD build, so paths to trk_out and tdo are reported
-# up to 7 ns early here. Sign-off times them with the load.
-foreach mode $modes {
-  foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $views($corner)
-  }
-}
-
-# Set the layer RC after the scenes
-# The RC is kept for each scene, and the resizer aborts when it estimates
-# a changed net for a scene that was defined after the RC was set.
-source [file join [file dirname [info script]] wire_rc.tcl]
-
-# Estimate every net, then annotate the extracted wires over the estimate
-# The resizer estimates the nets that it changes only once a placement
-# estimate has set its source. Without one, a net whose pins it swapped kept
-# part of its old annotation and timed short: in route-20 the ECO read
-# -0.51 ns in its own session and -1.19 ns once extracted again. The
-# estimate gives each scene parasitics under its own name, and the SPEF of
-# the scene's corner is read into them.
-estimate_parasitics -placement
-proc annotate {slow_spef fast_spef} {
-  foreach mode $::modes {
-    read_spef -name ${mode}_slow $slow_spef
-    read_spef -name ${mode}_fast $fast_spef
-  }
-}
-
-# Extract a saved database in a session of its own
-# extract_parasitics rewrites the router's wires, and the router then stops
-# on the non-orthogonal segments that it leaves (DRT-1010).
+# Extract a saved database and annotate both corners
+# Extraction runs in a session of its own, because extract_parasitics
+# rewrites the router's wires, and the router then stops on the
+# non-orthogonal segments that it leaves (DRT-1010). A second read under
+# the same name replaces the parasitics of every scene that uses it.
 set ::extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract_both {db} {
   set slow_spef [file rootname $db]_slow.spef
   set fast_spef [file rootname $db]_fast.spef
   exec env EXTRACT_DB=$db EXTRACT_SPEF_SLOW=$slow_spef EXTRACT_SPEF_FAST=$fast_spef \
     openroad -no_init -exit -threads [thread_count] $::extract_script >@ stdout 2>@ stderr
-  annotate $slow_spef $fast_spef
+  read_spef -name slow $slow_spef
+  read_spef -name fast $fast_spef
 }
 
 # Read the parasitics
@@ -76,12 +49,28 @@ proc extract_both {db} {
 # router's own extraction otherwise.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 if {$spef_dir ne "" && [file exists $spef_dir/slow_1p08V_125C.spef] && [file exists $spef_dir/fast_1p32V_m40C.spef]} {
-  annotate $spef_dir/slow_1p08V_125C.spef $spef_dir/fast_1p32V_m40C.spef
+  read_spef -name slow $spef_dir/slow_1p08V_125C.spef
+  read_spef -name fast $spef_dir/fast_1p32V_m40C.spef
   puts "eco: parasitics from $spef_dir"
 } else {
   extract_both $::env(PNR_DIR)/route.odb
   puts "eco: parasitics extracted from the routed database"
 }
+
+# Time every mode at both corners
+# The output pads' board load (set_load) is not applied in a session with
+# modes in this OpenROAD build, so paths to trk_out and tdo are reported
+# up to 7 ns early here. Sign-off times them with the load.
+foreach mode $modes {
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $views($corner) -spef $corner
+  }
+}
+
+# Set the layer RC after the scenes
+# The RC is kept for each scene, and the resizer aborts when it estimates
+# a changed net for a scene that was defined after the RC was set.
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Report every mode at both corners
 # A scene without a single timed path means that its mode did not load,
@@ -155,15 +144,16 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
 
-  # Resize before buffering
-  # A resized cell keeps its place and most of its wires, while each new
-  # buffer splits a routed net. Buffers come in only for what sizing leaves.
+  # Resize only
+  # The resizer has no estimate of its own behind the SPEF, so it cannot
+  # time a net that it splits, joins or swaps pins on. A swapped pin kept no
+  # wire of its net and timed short: route-20's ECO read -0.51 ns in its own
+  # session and -1.19 ns once extracted again, and on route-21's global
+  # routes the same repair left 114 drivers partly annotated. A resize keeps
+  # the net's annotation. With a placement estimate behind the SPEF instead,
+  # buffering stopped on the global router's old routes (GRT-0703, route-21b).
   if {$setup_slack < 0.0} {
-    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-    report_worst_slack -max
-    if {[sta::worst_slack_cmd max] < 0.0} {
-      repair_timing -setup -setup_margin 0.0 -skip_gate_cloning
-    }
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
   if {$hold_slack < 0.0} {
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
