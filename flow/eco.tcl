@@ -166,46 +166,25 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   report_parasitic_annotation
   report_modes repaired
 
-  # Legalize the patch and its near neighbours
-  # With every unchanged cell locked, an upsized cell that no longer fitted
-  # moved away instead: in route-21 the legalizer moved 61 cells of the patch
-  # over 10 um, up to 76 um, on the paths that they were sized for. Cells
-  # within 10 um of a changed cell stay free, so the placer can shift them
-  # by a few sites, and every other cell is locked. A buffer can land on an
-  # SRAM row, so the vertical window is as wide as in the repair stage.
-  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-  set changed_bins [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
-      for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
-        dict set changed_bins $x,$y 1
-      }
-    }
-  }
+  # Legalize the new and resized cells alone
+  # Unchanged cells are locked around the placer, so only the patch moves. A
+  # buffer can land on an SRAM row, so the vertical window is as wide as in
+  # the repair stage.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    lassign [$inst getLocation] x y
-    if {[dict exists $changed_bins [expr {$x / $bin}],[expr {$y / $bin}]]} {
-      continue
-    }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
   detailed_placement -max_displacement {300 200}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 
-  # Report how far the legalizer moved the patch and its neighbours
+  # Report how far the legalizer moved the patch
   set moved 0
   set far 0
   set farthest 0.0
@@ -225,7 +204,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
       set farthest [expr {max($farthest, $distance)}]
     }
   }
-  utl::info FLW 82 [format "Legalization moved %d cells, %d of them over 10 um, the farthest %.1f um." $moved $far $farthest]
+  utl::info FLW 82 [format "Legalization moved %d cells of the patch, %d of them over 10 um, the farthest %.1f um." $moved $far $farthest]
 
   # Destroy the wires of every net whose pins changed or moved
   set touched 0
