@@ -188,6 +188,25 @@ Area is the standard-cell area of the last database.
      - 0 after 7 extra iterations
      - 0 (sign-off DRC and LVS pass)
      - 1.55
+   * - route-21
+     - ``c23e5b8``
+     - ECO, stopped in its reroute
+     - -0.992 (extracted, before the ECO)
+     - -70.7
+     - -0.206 (before the ECO)
+     - 0
+     - 0 after detailed routing
+     - not measured
+   * - route-21b
+     - ``00ddc7c``
+     - ECO, stopped in its reroute
+     - -0.734 (ECO's own, after resizing)
+     - -21.6
+     - +0.055 (ECO's own)
+     - 0
+     - n/a
+     - not measured
+
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
 one that did not.
@@ -243,3 +262,4 @@ Records:
    route_19
    lockups
    route_20
+   route_21

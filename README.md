@@ -73,7 +73,8 @@ as exactly that memory, in the RTL bench and on the routed netlist. The
 hand-off views are built and read back by `make signoff`, and `doc/` holds
 the pinout, the chain description, the production test and BIST
 description with tester tables, and the integration notes, generated from
-route-20. CI passes 8 of 8 in 19 minutes on this machine. No ATPG tool is installed here, so no stuck-at pattern set or
+route-20. CI passes 8 of 8: in 19 minutes alone on this machine, and in
+59 minutes beside a routing run that held 8 of the 15 cores. No ATPG tool is installed here, so no stuck-at pattern set or
 fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
@@ -81,20 +82,27 @@ Open items, each with its figure in `signoff/pending`:
 - Setup in func, bist and tap: -1.69 ns at sign-off in route-20, after
   -1.37 ns in route-15 and a global route at -1.05 ns in route-19's
   one-session repair, three runs with different fixes (template row copies,
-  padded placement, repair of every mode in one session). On route-20's
-  database the flow's own timing reads -1.19 ns with nominal parasitics and
-  -1.69 ns with sign-off's slow-corner capacitance (1.12 times nominal), so
-  every repair aimed short. The main classes are bank B's tiles into arbiter
-  B's history, across template row A, and bank-wide registers (`new_origin`,
-  `group_skip`, `expire`, `phase`) that drive every tile in one cycle.
+  padded placement, repair of every mode in one session). Route-20's flow
+  timed the wires at nominal capacitance, 1.12 times less than sign-off at
+  the slow corner. Route-21 ([runs/route_21.rst](runs/route_21.rst)) estimated
+  and extracted at sign-off's capacitance in every stage and routed at
+  -0.992 ns (TNS -70.7 ns) before its ECO. At its global routing 74
+  endpoints failed, and the broadcast registers had dropped out of them. Resizing in the ECO
+  reached -0.734 ns, and neither run reached sign-off. The worst class left
+  is bank B's candidates through the tile merge, the history compare, the
+  pick and the cancel into arbiter B's history in one cycle, 37 logic
+  levels, whose fix is in the arbiter's RTL.
 - Removal in shift and capture: -0.003 ns from `rst_n` into the reset
   synchroniser's second stage at the slow corner.
 - Slew on 13 pins (2.566 ns against 2.507 ns) and capacitance on 4 repair
   buffers (up to 400 fF against 300 fF), from the same nominal wire load.
 - Clock pin slew at the typical corner on 5 lockup latch gates (up to
-  164.8 ps against 150 ps).
+  164.8 ps against 150 ps). The ECO now upsizes the clock drivers of slow
+  sinks (`ca725aa`), not yet through sign-off.
 - IR drop: VSS 34.8 mV against 24 mV on one rail segment beside the south
-  VDD spine, where the grid dropped a VSS strap.
+  VDD spine, where the grid dropped a VSS strap. The grid of `c23e5b8`
+  places that strap on both sides of the spine; route-21 has it but
+  stopped before the check.
 
 ## Using the repository
 
