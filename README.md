@@ -23,8 +23,9 @@ scan shift, gate-level BIST, hold-buffer area and the four-state simulation
 pass. Setup in func, bist and tap fails at the slow corner (-1.69 ns), as
 do a removal check in shift and capture (-0.003 ns), a few slew and
 capacitance items, the clock pin slew of five lockup latches, and the
-project's IR-drop check on one VSS rail segment. The RTL is frozen at
-commit `9f42267`.
+project's IR-drop check on one VSS rail segment. The release is tagged `v1.0` on the commit
+that records route-20. `signoff run --release` was not run, since it fails
+on any open item. The RTL is frozen at commit `9f42267`.
 
 ## Targets and results
 
@@ -91,7 +92,9 @@ Open items, each with its figure in `signoff/pending`:
   reached -0.734 ns, and neither run reached sign-off. The worst class left
   is bank B's candidates through the tile merge, the history compare, the
   pick and the cancel into arbiter B's history in one cycle, 37 logic
-  levels, whose fix is in the arbiter's RTL.
+  levels, whose fix is in the arbiter's RTL. The ECO as it stands here
+  (resize only, every unchanged cell locked, `3a8e77a`) has not yet run
+  through its reroute.
 - Removal in shift and capture: -0.003 ns from `rst_n` into the reset
   synchroniser's second stage at the slow corner.
 - Slew on 13 pins (2.566 ns against 2.507 ns) and capacitance on 4 repair
