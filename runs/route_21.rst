@@ -190,7 +190,11 @@ The retry after the missing access point is the other weakness. The ECO
 catches DRT-1231, destroys the wires around the pin and routes again, and
 in route-20 that converged. In route-21 the retry's first iteration
 reported 63,233 violations, so far more than the 19 nets around the pin
-were being routed again. The cause has not been found.
+were being routed again. Route-21b's reroute of 2,241 nets stopped the
+same way on at least eight pins, most of them on cells that the ECO had
+not changed (scan inputs of flops, inputs of gates beside the patch), as
+the router's pin access is computed again for every cell near a destroyed
+wire. The cause of the large retry has not been found.
 
 What is left, and where its fix lies
 ------------------------------------
