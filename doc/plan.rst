@@ -163,8 +163,9 @@ to 2 within each crossing, and (c, p) is phase p of crossing c.
      - Scan. In phase s, tile t tests group 3t + s against the four
        templates (store read, origin check and drift compare). The best
        template is chosen in the next cycle and the candidate is
-       registered in the cycle after. Entries whose origins are due to
-       expire are cleared at the end of phase 2.
+       registered in the cycle after, with the wire that it uses in each
+       layer. Entries whose origins are due to expire are cleared at the
+       end of phase 2.
    * - h + 3
      - The cell outputs arrive in phases 0, 1 and 2. The arbiter keeps the
        lowest residual of the crossing and compares each candidate with

@@ -31,7 +31,7 @@ module match_bank #(
   output logic [4:0]   cand_residual,
   output logic [1:0]   cand_quality,
   output logic [4:0]   cand_origin,
-  output logic [3:0]   cand_select
+  output logic [3:0][6:0] cand_wires
 );
 
   // A hit older than KEEP_CROSSINGS - 1 can never pass the origin check, because
@@ -82,7 +82,7 @@ module match_bank #(
   logic [CELLS_PER_SL-1:0][4:0]  tile_residual;
   logic [CELLS_PER_SL-1:0][1:0]  tile_quality;
   logic [CELLS_PER_SL-1:0][4:0]  tile_origin;
-  logic [CELLS_PER_SL-1:0][3:0]  tile_select;
+  logic [CELLS_PER_SL-1:0][3:0][6:0] tile_wires;
 
   // Drop the new hit's own layer from the compared fields as the row is loaded
   for (genvar j = 0; j < 3; j++) begin : g_skip
@@ -263,7 +263,7 @@ module match_bank #(
       .cand_residual    (tile_residual[i]),
       .cand_quality     (tile_quality[i]),
       .cand_origin      (tile_origin[i]),
-      .cand_select      (tile_select[i])
+      .cand_wires       (tile_wires[i])
     );
   end
 
@@ -275,7 +275,7 @@ module match_bank #(
     cand_residual = '0;
     cand_quality = '0;
     cand_origin = '0;
-    cand_select = '0;
+    cand_wires = '0;
     for (int i = 0; i < CELLS_PER_SL; i++) begin
       cand_valid = cand_valid | tile_valid[i];
       cand_position = cand_position | tile_position[i];
@@ -283,7 +283,7 @@ module match_bank #(
       cand_residual = cand_residual | tile_residual[i];
       cand_quality = cand_quality | tile_quality[i];
       cand_origin = cand_origin | tile_origin[i];
-      cand_select = cand_select | tile_select[i];
+      cand_wires = cand_wires | tile_wires[i];
     end
   end
 

@@ -28,7 +28,7 @@ module match_cell (
   output logic [4:0]   cand_residual,
   output logic [1:0]   cand_quality,
   output logic [4:0]   cand_origin,
-  output logic [3:0]   cand_select
+  output logic [3:0][6:0] cand_wires
 );
 
   logic [5:0] origin_ok;
@@ -57,6 +57,10 @@ module match_cell (
   logic [1:0] stage2_late;
 
   logic [1:0] quality;
+
+  logic [6:0]      next_group;
+  logic [3:0]      select;
+  logic [3:0][6:0] wires;
 
   // Check each stored origin against the new hit
   // Entry k = 3c + j holds the j-th layer other than the new hit's, on wire
@@ -145,6 +149,17 @@ module match_cell (
     end
   end
 
+  // Find the wire of every layer
+  // The wires are registered here rather than in the arbiter, because the
+  // history compare behind the merge of every tile has no time left for the
+  // add and select.
+  assign next_group = out_group + 7'd1;
+  assign select = out_select[4*stage2_template +: 4];
+
+  for (genvar l = 0; l < 4; l++) begin : g_wire
+    assign wires[l] = select[l] ? next_group : out_group;
+  end
+
   // Output register, all zero without a candidate so that the bank can OR the cells
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +169,7 @@ module match_cell (
       cand_residual <= '0;
       cand_quality <= '0;
       cand_origin <= '0;
-      cand_select <= '0;
+      cand_wires <= '0;
     end else if (stage2_valid) begin
       cand_valid <= 1'b1;
       cand_position <= {out_group, out_position_bit[stage2_template]};
@@ -162,7 +177,7 @@ module match_cell (
       cand_residual <= stage2_residual;
       cand_quality <= quality;
       cand_origin <= out_origin - 5'(stage2_late);
-      cand_select <= out_select[4*stage2_template +: 4];
+      cand_wires <= wires;
     end else begin
       cand_valid <= 1'b0;
       cand_position <= '0;
@@ -170,7 +185,7 @@ module match_cell (
       cand_residual <= '0;
       cand_quality <= '0;
       cand_origin <= '0;
-      cand_select <= '0;
+      cand_wires <= '0;
     end
   end
 

@@ -44,7 +44,7 @@ module match_tile #(
   output logic [4:0]   cand_residual,
   output logic [1:0]   cand_quality,
   output logic [4:0]   cand_origin,
-  output logic [3:0]   cand_select
+  output logic [3:0][6:0] cand_wires
 );
 
   localparam logic [6:0] FIRST_WIRE = 7'(3 * INDEX);
@@ -175,7 +175,7 @@ module match_tile #(
     .cand_residual    (cand_residual),
     .cand_quality     (cand_quality),
     .cand_origin      (cand_origin),
-    .cand_select      (cand_select)
+    .cand_wires       (cand_wires)
   );
 
 endmodule

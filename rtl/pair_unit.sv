@@ -73,8 +73,7 @@ module pair_unit (
   logic [SLOTS-1:0]      distance_ok;
   logic [SLOTS-1:0][7:0] distance_position;
   logic [SLOTS-1:0][3:0] distance_slope;
-  logic [SLOTS-1:0]      candidate_pass;
-  logic [SLOTS-1:0][8:0] candidate_score;
+  logic [SLOTS-1:0][9:0] candidate_key;
 
   // Group list and running list, sorted
   logic [2:0]      group_valid;
@@ -229,13 +228,18 @@ module pair_unit (
     end
 
     // Stage 2: tolerances and score
+    // The sort key is registered whole, with a failed slot at 10'h200, so that
+    // the rank compares of stage 3 start from flops.
+    logic       pass;
+    logic [8:0] score;
+    assign pass = distance_ok[s] && (distance_position[s] <= pair_position_tol) && (distance_slope[s] <= pair_slope_tol);
+    assign score = {1'b0, distance_position[s]} + {5'd0, distance_slope[s]};
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        candidate_pass[s]  <= 1'b0;
-        candidate_score[s] <= 9'd0;
+        candidate_key[s] <= 10'h200;
       end else begin
-        candidate_pass[s]  <= distance_ok[s] && (distance_position[s] <= pair_position_tol) && (distance_slope[s] <= pair_slope_tol);
-        candidate_score[s] <= {1'b0, distance_position[s]} + {5'd0, distance_slope[s]};
+        candidate_key[s] <= pass ? {1'b0, score} : 10'h200;
       end
     end
   end
@@ -247,7 +251,7 @@ module pair_unit (
   logic [4:0]            group_offset;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_key
-    assign slot_key[s] = candidate_pass[s] ? {1'b0, candidate_score[s]} : 10'h200;
+    assign slot_key[s] = candidate_key[s];
     assign slot_score[s] = slot_key[s][8:0];
   end
 
@@ -288,7 +292,7 @@ module pair_unit (
         group_index[r] <= 5'd0;
         for (int s = 0; s < SLOTS; s++) begin
           if (slot_rank[s] == 4'(r)) begin
-            group_valid[r] <= candidate_pass[s];
+            group_valid[r] <= !slot_key[s][9];
             group_score[r] <= slot_score[s];
             group_index[r] <= group_offset + 5'(s);
           end

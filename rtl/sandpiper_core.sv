@@ -65,7 +65,7 @@ module sandpiper_core #(
   logic [4:0]   cand_residual_a;
   logic [1:0]   cand_quality_a;
   logic [4:0]   cand_origin_a;
-  logic [3:0]   cand_select_a;
+  logic [3:0][6:0] cand_wires_a;
   logic         seg_valid_a;
   logic [7:0]   seg_position_a;
   logic [3:0]   seg_slope_a;
@@ -93,7 +93,7 @@ module sandpiper_core #(
   logic [4:0]   cand_residual_b;
   logic [1:0]   cand_quality_b;
   logic [4:0]   cand_origin_b;
-  logic [3:0]   cand_select_b;
+  logic [3:0][6:0] cand_wires_b;
   logic         seg_valid_b;
   logic [7:0]   seg_position_b;
   logic [3:0]   seg_slope_b;
@@ -268,7 +268,7 @@ module sandpiper_core #(
     .cand_residual (cand_residual_a),
     .cand_quality  (cand_quality_a),
     .cand_origin   (cand_origin_a),
-    .cand_select   (cand_select_a)
+    .cand_wires    (cand_wires_a)
   );
 
   wire_arbiter u_arbiter_a (
@@ -283,7 +283,7 @@ module sandpiper_core #(
     .cand_residual (cand_residual_a),
     .cand_quality  (cand_quality_a),
     .cand_origin   (cand_origin_a),
-    .cand_select   (cand_select_a),
+    .cand_wires    (cand_wires_a),
     .seg_valid     (seg_valid_a),
     .seg_position  (seg_position_a),
     .seg_slope     (seg_slope_a),
@@ -363,7 +363,7 @@ module sandpiper_core #(
     .cand_residual (cand_residual_b),
     .cand_quality  (cand_quality_b),
     .cand_origin   (cand_origin_b),
-    .cand_select   (cand_select_b)
+    .cand_wires    (cand_wires_b)
   );
 
   wire_arbiter u_arbiter_b (
@@ -378,7 +378,7 @@ module sandpiper_core #(
     .cand_residual (cand_residual_b),
     .cand_quality  (cand_quality_b),
     .cand_origin   (cand_origin_b),
-    .cand_select   (cand_select_b),
+    .cand_wires    (cand_wires_b),
     .seg_valid     (seg_valid_b),
     .seg_position  (seg_position_b),
     .seg_slope     (seg_slope_b),

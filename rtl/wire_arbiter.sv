@@ -14,7 +14,7 @@ module wire_arbiter (
   input  logic [4:0] cand_residual,
   input  logic [1:0] cand_quality,
   input  logic [4:0] cand_origin,
-  input  logic [3:0] cand_select,
+  input  logic [3:0][6:0] cand_wires,
 
   output logic       seg_valid,
   output logic [7:0] seg_position,
@@ -28,8 +28,6 @@ module wire_arbiter (
   localparam int DEPTH = 16;
 
   logic [6:0]       cand_group;
-  logic [6:0]       cand_next_group;
-  logic [3:0][6:0]  cand_wires;
   logic [DEPTH-1:0] cand_shared;
   logic [DEPTH-1:0] cand_beaten;
   logic             cand_ghost;
@@ -42,7 +40,7 @@ module wire_arbiter (
   logic [4:0]       best_residual;
   logic [1:0]       best_quality;
   logic [4:0]       best_origin;
-  logic [3:0]       best_select;
+  logic [3:0][6:0]  best_wires;
   logic [DEPTH-1:0] best_shared;
 
   logic             pick_valid;
@@ -52,11 +50,8 @@ module wire_arbiter (
   logic [4:0]       pick_residual;
   logic [1:0]       pick_quality;
   logic [4:0]       pick_origin;
-  logic [3:0]       pick_select;
-  logic [DEPTH-1:0] pick_shared;
-  logic [6:0]       pick_group;
-  logic [6:0]       pick_next_group;
   logic [3:0][6:0]  pick_wires;
+  logic [DEPTH-1:0] pick_shared;
   logic             survive;
   logic [DEPTH-1:0] cancel_now;
   logic [DEPTH-1:0] cancel;
@@ -68,14 +63,6 @@ module wire_arbiter (
   logic [DEPTH-1:0][3:0][6:0]  history_wires;
   logic [DEPTH-1:0][4:0]       history_residual;
   logic                        output_clk;
-
-  // Wires of the candidate in every layer
-  assign cand_group = cand_position[7:1];
-  assign cand_next_group = cand_group + 7'd1;
-
-  for (genvar l = 0; l < 4; l++) begin : g_cand_wire
-    assign cand_wires[l] = cand_select[l] ? cand_next_group : cand_group;
-  end
 
   // Find the earlier survivors on a shared wire and those that align at least as well.
   // The slot about to be written holds the crossing sixteen back and is skipped.
@@ -91,6 +78,7 @@ module wire_arbiter (
   assign cand_ghost = |cand_beaten;
 
   // Keep the lowest residual of the crossing, ties to the lower group
+  assign cand_group = cand_position[7:1];
   assign cand_better = cand_valid & (!best_valid | (cand_residual < best_residual) | ((cand_residual == best_residual) & (cand_group < best_position[7:1])));
 
   assign pick_valid = cand_better ? cand_valid : best_valid;
@@ -100,7 +88,7 @@ module wire_arbiter (
   assign pick_residual = cand_better ? cand_residual : best_residual;
   assign pick_quality = cand_better ? cand_quality : best_quality;
   assign pick_origin = cand_better ? cand_origin : best_origin;
-  assign pick_select = cand_better ? cand_select : best_select;
+  assign pick_wires = cand_better ? cand_wires : best_wires;
   assign pick_shared = cand_better ? cand_shared : best_shared;
 
   // Restart the search with slot 0 of each crossing
@@ -113,7 +101,7 @@ module wire_arbiter (
       best_residual <= '0;
       best_quality <= '0;
       best_origin <= '0;
-      best_select <= '0;
+      best_wires <= '0;
       best_shared <= '0;
     end else if (phase == 2'd0) begin
       best_valid <= cand_valid;
@@ -123,7 +111,7 @@ module wire_arbiter (
       best_residual <= cand_residual;
       best_quality <= cand_quality;
       best_origin <= cand_origin;
-      best_select <= cand_select;
+      best_wires <= cand_wires;
       best_shared <= cand_shared;
     end else begin
       best_valid <= pick_valid;
@@ -133,7 +121,7 @@ module wire_arbiter (
       best_residual <= pick_residual;
       best_quality <= pick_quality;
       best_origin <= pick_origin;
-      best_select <= pick_select;
+      best_wires <= pick_wires;
       best_shared <= pick_shared;
     end
   end
@@ -189,13 +177,6 @@ module wire_arbiter (
   end
 
   // Record the survivor, or an empty entry, in the slot of this crossing
-  assign pick_group = pick_position[7:1];
-  assign pick_next_group = pick_group + 7'd1;
-
-  for (genvar l = 0; l < 4; l++) begin : g_pick_wire
-    assign pick_wires[l] = pick_select[l] ? pick_next_group : pick_group;
-  end
-
   for (genvar e = 0; e < DEPTH; e++) begin : g_history
     clock_gate u_history_gate (
       .clk         (clk),
