@@ -2,6 +2,45 @@
 
 read_db $::env(REPAIR_INPUT)
 
+# Delay rst_n into the reset synchroniser
+# In shift and capture rst_n is an input with 2 ns of hold, and the
+# synchroniser's flops sit at the end of the 2.9 ns clock tree, so removal at
+# their reset pins fails by about 0.9 ns after the clock tree. The hold repair
+# closed it only to its margin, and sign-off found it 3 ps short in route-20.
+# Two delay cells ahead of those pins give about 1.2 ns at the slow corner.
+set block [ord::get_db_block]
+set sync_pins {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {[string match {u_core.u_reset_sync.stage_*} [$inst getName]] && $pin ne "NULL"} {
+    lappend sync_pins $pin
+  }
+}
+if {[llength $sync_pins] != 2} {
+  utl::error FLW 85 "Found [llength $sync_pins] reset pins in the reset synchroniser, expected 2."
+}
+set x 0
+set y 0
+foreach pin $sync_pins {
+  lassign [[$pin getInst] getLocation] pin_x pin_y
+  incr x [expr {$pin_x / 2}]
+  incr y [expr {$pin_y / 2}]
+}
+set delayed_net [[lindex $sync_pins 0] getNet]
+foreach step {1 2} {
+  set input_net $delayed_net
+  set delayed_net [odb::dbNet_create $block rst_n_sync_delay_$step]
+  set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] rst_n_sync_delay_$step]
+  [$delay_cell findITerm A] connect $input_net
+  [$delay_cell findITerm X] connect $delayed_net
+  $delay_cell setLocation $x $y
+  $delay_cell setPlacementStatus PLACED
+}
+foreach pin $sync_pins {
+  $pin disconnect
+  $pin connect $delayed_net
+}
+
 # Load the slow and fast views
 # The SRAMs are characterised at -55 C for the fast corner, the cells and pads at -40 C.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
