@@ -136,12 +136,10 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
 } else {
   # Repair on the extracted wires in all modes at once
   # The resizer sees every scene, so a hold buffer for shift or capture is
-  # kept off paths that are short of setup in func, bist or tap.
-  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-  set_global_routing_layer_adjustment Metal2 0.6
-  set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4-Metal5 0.1
-  global_route -start_incremental
+  # kept off paths that are short of setup in func, bist or tap. No
+  # incremental global route runs beside it: on a routed database that
+  # destroys the wires of every net that it routes again, and route-21's
+  # reroute then started from 63,233 violations.
   repair_design -slew_margin 10 -cap_margin 10
 
   # Resize only
@@ -223,9 +221,24 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   }
   utl::info FLW 80 "Rerouting $touched nets of the patch."
 
-  # Reroute the patch
-  global_route -end_incremental
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  # Give the patch's nets new guides
+  # A global route of the whole design keeps every detailed wire and routes
+  # only the nets without one, in seconds. The detailed router then routes
+  # those nets alone, since it skips nets that arrive routed.
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal2 0.6
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4-Metal5 0.1
+  global_route -allow_congestion
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    utl::error FLW 86 "$unguided nets of the patch have no guide."
+  }
   set end_iteration [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 20}]
 
   # Route the patch in detail
@@ -273,8 +286,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
       }
       utl::info FLW 81 "No access point on $pin, rerouting $cleared nets around it."
     }
-    global_route -start_incremental
-    global_route -end_incremental
+    global_route -allow_congestion
   }
 
   # Repair antennas on the rerouted nets
