@@ -253,6 +253,13 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 45 "Placed $moved synchroniser second stages beside their first."
 
+# Legalize before the quadrants are read
+# Global placement leaves cells in the macro rows and their halos, and
+# legalization can move one across the row that splits north from south. In
+# route-22's first placement a register of arbiter B was stitched as north
+# and placed 50 um into the south.
+detailed_placement -max_displacement {1000 400}
+
 # Collect the scan cells
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2}]

@@ -246,13 +246,15 @@ module pair_unit (
 
   // Stage 3: rank the group by (score, index); a failed slot sorts last with score 0
   logic [SLOTS-1:0][9:0] slot_key;
+  logic [SLOTS-1:0]      slot_pass;
   logic [SLOTS-1:0][8:0] slot_score;
   logic [SLOTS-1:0][3:0] slot_rank;
   logic [4:0]            group_offset;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_key
     assign slot_key[s] = candidate_key[s];
-    assign slot_score[s] = slot_key[s][8:0];
+    assign slot_pass[s] = !candidate_key[s][9];
+    assign slot_score[s] = candidate_key[s][8:0];
   end
 
   always_comb begin
@@ -292,7 +294,7 @@ module pair_unit (
         group_index[r] <= 5'd0;
         for (int s = 0; s < SLOTS; s++) begin
           if (slot_rank[s] == 4'(r)) begin
-            group_valid[r] <= !slot_key[s][9];
+            group_valid[r] <= slot_pass[s];
             group_score[r] <= slot_score[s];
             group_index[r] <= group_offset + 5'(s);
           end
