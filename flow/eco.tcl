@@ -224,12 +224,15 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   # Give the patch's nets new guides
   # A global route of the whole design keeps every detailed wire and routes
   # only the nets without one, in seconds. The detailed router then routes
-  # those nets alone, since it skips nets that arrive routed.
+  # those nets alone, since it skips nets that arrive routed. The route is
+  # not timing-driven, because the maze router asks the timer for a net's
+  # slack on every pass, and with ten scenes loaded route-21c's ran for over
+  # 20 minutes without finishing.
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2 0.6
   set_global_routing_layer_adjustment Metal3 0.3
   set_global_routing_layer_adjustment Metal4-Metal5 0.1
-  global_route -allow_congestion
+  global_route -allow_congestion -critical_nets_percentage 0
   set unguided 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
@@ -286,7 +289,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
       }
       utl::info FLW 81 "No access point on $pin, rerouting $cleared nets around it."
     }
-    global_route -allow_congestion
+    global_route -allow_congestion -critical_nets_percentage 0
   }
 
   # Repair antennas on the rerouted nets
