@@ -214,9 +214,9 @@ one that did not.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9f42267``. Runs from place-12b to route-17
-used the earlier freeze at ``9e58f63``. The RTL changed once since, in one
-batch, each change with its reason:
+The RTL is frozen at commit ``a69c770``. Runs from place-12b to route-17
+used the freeze at ``9e58f63``, and runs from route-19 to route-21c the
+freeze at ``9f42267``. Each later change is listed with its reason:
 
 .. list-table::
    :header-rows: 1
@@ -232,14 +232,31 @@ batch, each change with its reason:
      - a later, better segment cancels an earlier, worse one that shares a
        wire, with its pairs
      - design review S4, the last open row
+   * - ``57fa888``
+     - the match cell registers the wire of each layer with its candidate
+     - route-21 at global routing: 33 endpoints at -0.63 ns from bank B's
+       candidate registers through the add and the layer select in arbiter
+       B, ahead of its sixteen-entry history compare
+   * - ``57fa888``
+     - the pairing unit registers each slot's sort key whole
+     - route-21 at global routing: 18 endpoints at -0.51 ns from the pass
+       bit through the key select into the rank compares
+   * - ``a69c770``
+     - the key's pass bit is a wire of its own
+     - the four-state simulation (Icarus) did not elaborate a variable
+       index into the two-dimensional key inside a procedural loop
 
-After the batch the bench (12 runs, with the BIST fault run of ``97a7297``),
+After the first batch the bench (12 runs, with the BIST fault run of ``97a7297``),
 the model tests, the case check, the four-state simulation, coverage and
 mutants passed at ``9f42267``. The mutant survivors are the quality 1
 versus 2 compare in ``match_cell`` and the window read enable during
 writes, which no named port or register can show (see the test plan in
-the production test document). A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded here.
+the production test document). After the second batch the landing checks
+passed 8 of 8 at ``a69c770`` (bench 12 of 12, model tests, case check,
+four-state simulation, coverage, mutants, placement, ``--early`` and the
+floorplan check), in 50 minutes beside two flow runs, with the same two
+mutant survivors. A later RTL change needs a reason from a report, a review
+or a failing test, and is recorded here.
 
 Records:
 
@@ -263,3 +280,4 @@ Records:
    lockups
    route_20
    route_21
+   route_21c

@@ -25,7 +25,8 @@ do a removal check in shift and capture (-0.003 ns), a few slew and
 capacitance items, the clock pin slew of five lockup latches, and the
 project's IR-drop check on one VSS rail segment. The release is tagged `v1.0` on the commit
 that records route-20. `signoff run --release` was not run, since it fails
-on any open item. The RTL is frozen at commit `9f42267`.
+on any open item. The RTL is frozen at commit `a69c770`, after one batch that registers
+the arbiter's wire compare and the pairing unit's sort key ([runs/index.rst](runs/index.rst)).
 
 ## Targets and results
 
