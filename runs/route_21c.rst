@@ -1,0 +1,42 @@
+Route-21c: the ECO's patch rerouted alone
+=========================================
+
+Route-21c takes route-21's database up to detailed routing (commit
+``c23e5b8``, RTL of ``9f42267``) and runs the ECO and every stage after it
+again, with the ECO script of ``38ba3da``. It is the first run of the ECO
+in which the detailed router routes only the nets of the patch.
+
+Why the earlier reroutes grew
+-----------------------------
+
+Route-21's ECO reroute reported 28,621 violations at 30% of its first pass
+and 63,233 when its retry ended, for a patch of 328 nets. Three probes on
+route-21's routed database, each in a fresh session, found the cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Result
+   * - ``detailed_route`` with no change
+     - 5 violations after two passes, 8 minutes a pass at 4 threads; the
+       router skips every net that arrives with wires
+   * - 307 wires destroyed, then ``detailed_route``
+     - 98 violations at 30% of the first pass, 376 at its end
+   * - ``global_route -start_incremental``, 50 cells resized, ``-end_incremental``
+     - 129 nets lost their detailed wires
+   * - 307 wires destroyed, then a full ``global_route -allow_congestion``
+     - 9 s, every other wire kept, every destroyed net guided
+
+The detailed router is incremental on a routed database. The incremental
+global router is not: it destroys the detailed wires of every net that it
+routes again, and it routes again every net that the resizer touches while
+it runs beside the repair, and more where the reduced layer capacities
+read as congestion. The ECO now repairs with no incremental global route,
+destroys the wires of the nets that its changes touch, and guides them
+with one global route of the whole design before the detailed route.
+
+That global route first ran for over 20 minutes. A stack of the process
+showed FastRoute's maze router in ``CalculatePartialSlack``, asking the timer
+for a net's slack with ten scenes loaded. With no critical nets the route
+takes seconds (``38ba3da``).
