@@ -293,10 +293,13 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   }
 
   # Repair antennas on the rerouted nets
-  # The patch's reroute left 52 nets over the ratio in route-12e.
+  # The patch's reroute left 52 nets over the ratio in route-12e. The diode
+  # repair leaves guides marked congested, which the detailed router refuses
+  # (DRT-0352, route-21c), so the guides are routed again first.
   check_antennas
   for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    global_route -allow_congestion -critical_nets_percentage 0
     detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
     check_antennas
   }
