@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 read_db $::env(PNR_DIR)/route.odb
+source [file join [file dirname [info script]] antennas.tcl]
 
 # Load the slow and fast views
 # The SRAMs are characterised at -55 C for the fast corner, the cells and pads at -40 C.
@@ -298,7 +299,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   # (DRT-0352, route-21c), so the guides are routed again first.
   check_antennas
   for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas_released -iterations 1 -ratio_margin 10
     global_route -allow_congestion -critical_nets_percentage 0
     detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
     check_antennas

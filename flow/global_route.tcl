@@ -1,6 +1,7 @@
 # Global routing
 
 read_db $::env(PNR_DIR)/repair.odb
+source [file join [file dirname [info script]] antennas.tcl]
 foreach lib $::env(PNR_LIBS) {
   read_liberty $lib
 }
@@ -106,7 +107,7 @@ detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
 
 # Repair antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas_released -iterations 5 -ratio_margin 10
 check_placement
 
 # Report timing on the global routes

@@ -1,6 +1,7 @@
 # Detailed routing
 
 read_db $::env(PNR_DIR)/groute.odb
+source [file join [file dirname [info script]] antennas.tcl]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Route in detail
@@ -16,7 +17,7 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
 # repeat until none is left. One round left 8 nets over the ratio in route-12e.
 check_antennas
 for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  repair_antennas_released -iterations 1 -ratio_margin 10
   detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
   check_antennas
 }
