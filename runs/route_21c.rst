@@ -40,3 +40,34 @@ That global route first ran for over 20 minutes. A stack of the process
 showed FastRoute's maze router in ``CalculatePartialSlack``, asking the timer
 for a net's slack with ten scenes loaded. With no critical nets the route
 takes seconds (``38ba3da``).
+
+The antenna round after the patch's route then stopped with DRT-0352
+(input route guides are congested). The diode repair leaves guides marked
+congested: on route-21's database it left 46, and a second global route of
+the whole design cleared every one. The ECO now routes its guides again
+after each diode repair (``2c99163``).
+
+The ECO
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - extracted, before
+     - func, bist, tap -0.992 ns (TNS -70.7 ns); hold -0.206 ns in func,
+       bist, tap and capture
+   * - clock drivers upsized
+     - 3, for sinks at 196 to 313 ps at the slow corner
+   * - repair on the extracted wires
+     - 32 buffers on 22 nets for slew, fanout and capacitance; 221 cells
+       upsized for setup, -0.734 ns (TNS -21.6 ns) in the ECO's own
+       session; 17 hold buffers, hold +0.051 ns or more in every mode
+   * - legalization
+     - 154 cells moved, 80 of them over 10 um, the farthest 71 um
+   * - detailed route of 412 nets
+     - 6,068 violations after the first pass, then 521, 403, 1 and 0
+       after the fifth
+   * - antenna check
+     - 22 nets over the ratio
