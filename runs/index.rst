@@ -281,3 +281,4 @@ Records:
    route_20
    route_21
    route_21c
+   route_22

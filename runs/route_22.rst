@@ -1,0 +1,79 @@
+Route-22: the RTL freeze of a69c770
+===================================
+
+Route-22 is ``make signoff THREADS=10`` on a fresh clone of commit
+``a69c770`` into an empty build folder, the first run of the RTL freeze
+that registers the wires of each candidate in the match cell and the sort
+key in the pairing unit (see the RTL freeze in the list of runs). The flow commits that
+followed were taken into the clone before the stage that reads them began:
+the ECO fixes of ``38ba3da`` and ``2c99163``, and the antenna repair of
+``d8d965d``, which the global route needed (below).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis
+     - 290
+     - 149,677 cells in the synthesis report, against 146,414 in route-21
+   * - floorplan, scan replacement, grid
+     - 98
+     -
+   * - global placement and repair
+     - 2,149
+     - 27,089 cells of superlayer B fenced
+   * - stitching, detailed placement
+     - 136
+     - 8 chains of 1,244 cells, 703 lockup latches; the floorplan check
+       passes
+   * - clock tree
+     - 474
+     - mean insertion 2.987 ns, ``tck`` 2.887 ns after 6 delay cells
+   * - repair in five modes
+     - 1,626
+     - func, bist, tap -0.173 ns (TNS -1.09 ns), against -0.604 ns (TNS
+       -17.9 ns) in route-21; hold +0.082 ns or more in every mode
+   * - global route
+     - 2,357
+     - -0.75 ns (TNS -10.2 ns) after repair, against -0.63 ns (TNS
+       -21.4 ns) in route-21; hold -0.30 ns in func
+
+The first global route stopped in its antenna repair with ODB-0373, as
+the repair gave a diode to the dont_touch clock trunk net ``clk_trunk_3``.
+Commit ``d8d965d`` releases the trunk's nets for each antenna repair, and
+the stage ran again from the repaired database.
+
+Failing endpoints at global routing
+-----------------------------------
+
+Endpoints under 0 ns in func at the slow corner, by the units of their
+start and end (global routing estimate), against route-21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Route-21
+     - Route-22
+   * - bank B's candidates into arbiter B's history
+     - 35 endpoints, -0.629 ns
+     - 4 endpoints, -0.075 ns
+   * - inside the pairing unit
+     - 18, -0.505 ns
+     - 3, -0.089 ns
+   * - bank B's row and skip registers into tiles
+     - 10, -0.22 ns
+     - 21, -0.431 ns
+   * - inside single tiles
+     - 9, -0.13 ns
+     - 25, -0.749 ns (16 of them in bank B's tile 1)
+
+The two RTL changes took their classes to within 0.1 ns. The worst class
+is now inside bank B's tile 1: the slot select in front of the drift
+compare ends in an ``sg13g2_o21ai_1`` driving 77 fF, with a 1.17 ns edge,
+and three wire buffers carry it to the compare.
