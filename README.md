@@ -76,7 +76,7 @@ hand-off views are built and read back by `make signoff`, and `doc/` holds
 the pinout, the chain description, the production test and BIST
 description with tester tables, and the integration notes, generated from
 route-20. CI passes 8 of 8: in 19 minutes alone on this machine, and in
-59 minutes beside a routing run that held 8 of the 15 cores. No ATPG tool is installed here, so no stuck-at pattern set or
+50 minutes at `a69c770` beside two flow runs that held 14 of the 15 cores. No ATPG tool is installed here, so no stuck-at pattern set or
 fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
@@ -84,20 +84,24 @@ Open items, each with its figure in `signoff/pending`:
 - Setup in func, bist and tap: -1.69 ns at sign-off in route-20, after
   -1.37 ns in route-15 and a global route at -1.05 ns in route-19's
   one-session repair, three runs with different fixes (template row copies,
-  padded placement, repair of every mode in one session). Route-20's flow
-  timed the wires at nominal capacitance, 1.12 times less than sign-off at
-  the slow corner. Route-21 ([runs/route_21.rst](runs/route_21.rst)) estimated
-  and extracted at sign-off's capacitance in every stage and routed at
-  -0.992 ns (TNS -70.7 ns) before its ECO. At its global routing 74
-  endpoints failed, and the broadcast registers had dropped out of them. Resizing in the ECO
-  reached -0.734 ns, and neither run reached sign-off. The worst class left
-  is bank B's candidates through the tile merge, the history compare, the
-  pick and the cancel into arbiter B's history in one cycle, 37 logic
-  levels, whose fix is in the arbiter's RTL. The ECO as it stands here
-  (resize only, every unchanged cell locked, `3a8e77a`) has not yet run
-  through its reroute.
+  padded placement, repair of every mode in one session). Route-21
+  ([runs/route_21.rst](runs/route_21.rst)) estimated and extracted at
+  sign-off's capacitance in every stage and routed at -0.992 ns (TNS
+  -70.7 ns) before its ECO, with bank B's candidates into arbiter B's
+  history as the worst class (37 logic levels). The RTL freeze of
+  `a69c770` registers each candidate's wires in the match cell and the
+  pairing unit's sort key, and route-22 ([runs/route_22.rst](runs/route_22.rst))
+  took those two classes from -0.63 ns and -0.51 ns to within 0.1 ns at
+  global routing. Route-22 stands at -0.75 ns (TNS -10.2 ns) there, from a
+  weak gate on a long wire inside bank B's tile 1, and it had not yet
+  passed detailed routing when these records were written.
+  Route-21c ([runs/route_21c.rst](runs/route_21c.rst)) reran route-21's ECO
+  with the patch rerouted alone, which now converges.
 - Removal in shift and capture: -0.003 ns from `rst_n` into the reset
-  synchroniser's second stage at the slow corner.
+  synchroniser's second stage at the slow corner in route-20. Two delay
+  cells ahead of the synchroniser's reset pins (`9b35653`) give +0.19 ns
+  on the placement estimate before any hold repair; route-22 has them, not
+  yet through sign-off.
 - Slew on 13 pins (2.566 ns against 2.507 ns) and capacitance on 4 repair
   buffers (up to 400 fF against 300 fF), from the same nominal wire load.
 - Clock pin slew at the typical corner on 5 lockup latch gates (up to
