@@ -206,6 +206,24 @@ Area is the standard-cell area of the last database.
      - 0
      - n/a
      - not measured
+   * - route-21c
+     - route-21's routed database, ECO of ``2c99163``
+     - ECO rerouted (0 violations); sign-off running when recorded
+     - -0.734 (ECO's own, after resizing)
+     - -21.6
+     - +0.051 (ECO's own)
+     - 0
+     - 0 after the patch's route
+     - not measured
+   * - route-22
+     - ``a69c770``, flow to ``d8d965d``
+     - detailed route, running when recorded
+     - -0.75 (global routes, after repair)
+     - -10.2
+     - -0.30 (global routes, template SRAM data pins)
+     - 0
+     - not reached
+     - not measured
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
