@@ -42,6 +42,11 @@ Stages
      - 2,357
      - -0.75 ns (TNS -10.2 ns) after repair, against -0.63 ns (TNS
        -21.4 ns) in route-21; hold -0.30 ns in func
+   * - detailed route
+     - 5,627
+     - 34,203 violations after the first pass, 0 after the 12th; two rounds
+       of antenna repair (52 nets, then 2), against 8,660 s at 8 threads
+       in route-21
 
 The first global route stopped in its antenna repair with ODB-0373, as
 the repair gave a diode to the dont_touch clock trunk net ``clk_trunk_3``.
@@ -77,3 +82,16 @@ The two RTL changes took their classes to within 0.1 ns. The worst class
 is now inside bank B's tile 1: the slot select in front of the drift
 compare ends in an ``sg13g2_o21ai_1`` driving 77 fF, with a 1.17 ns edge,
 and three wire buffers carry it to the compare.
+
+Hold at global routing is -0.30 ns on the template SRAMs' data pins, from
+the configuration decoder's row registers through their hold buffers.
+The SRAM's hold time at the slow corner is 0.95 ns, and the SRAM clock
+pins arrive with the registers there rather than ahead of them. The ECO's
+hold repair, on extracted wires, is where this is closed.
+
+Not run here
+------------
+
+The ECO began at 08:39 on the day of the run, and the run had not reached
+the ECO's result, finish, GDS or sign-off when these records were written,
+so there is no extracted or signed-off figure of the new RTL yet.
