@@ -92,6 +92,6 @@ hold repair, on extracted wires, is where this is closed.
 Not run here
 ------------
 
-The ECO began at 08:39 on the day of the run, and the run had not reached
-the ECO's result, finish, GDS or sign-off when these records were written,
-so there is no extracted or signed-off figure of the new RTL yet.
+The run was still in its ECO when these records were written. It had not
+reached finish, GDS or sign-off, so there is no extracted or signed-off
+figure of the new RTL yet.
