@@ -228,12 +228,13 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   # those nets alone, since it skips nets that arrive routed. The route is
   # not timing-driven, because the maze router asks the timer for a net's
   # slack on every pass, and with ten scenes loaded route-21c's ran for over
-  # 20 minutes without finishing.
+  # 20 minutes without finishing. It takes every layer's capacity as
+  # unlimited, because the detailed wires fill bank B's gcells: in
+  # route-21c a patch net with pins 31 um apart was guided around them and
+  # extracted at 194 fF against 7 fF before, and the ECO ended at -6.37 ns.
+  # The detailed router resolves the patch's local overflow.
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-  set_global_routing_layer_adjustment Metal2 0.6
-  set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4-Metal5 0.1
-  global_route -allow_congestion -critical_nets_percentage 0
+  global_route -allow_congestion -critical_nets_percentage 0 -infinite_cap
   set unguided 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
@@ -290,7 +291,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
       }
       utl::info FLW 81 "No access point on $pin, rerouting $cleared nets around it."
     }
-    global_route -allow_congestion -critical_nets_percentage 0
+    global_route -allow_congestion -critical_nets_percentage 0 -infinite_cap
   }
 
   # Repair antennas on the rerouted nets
@@ -300,7 +301,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   check_antennas
   for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
     repair_antennas_released -iterations 1 -ratio_margin 10
-    global_route -allow_congestion -critical_nets_percentage 0
+    global_route -allow_congestion -critical_nets_percentage 0 -infinite_cap
     detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
     check_antennas
   }
