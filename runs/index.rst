@@ -208,10 +208,10 @@ Area is the standard-cell area of the last database.
      - not measured
    * - route-21c
      - route-21's routed database, ECO of ``2c99163``
-     - ECO rerouted (0 violations); sign-off running when recorded
-     - -0.734 (ECO's own, after resizing)
-     - -21.6
-     - +0.051 (ECO's own)
+     - GDS; sign-off running when recorded
+     - -6.37 (extracted after the ECO; -0.734 in its own session)
+     - -310
+     - +0.012 (extracted after the ECO)
      - 0
      - 0 after the patch's route
      - not measured

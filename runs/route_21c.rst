@@ -69,5 +69,26 @@ The ECO
    * - detailed route of 412 nets
      - 6,068 violations after the first pass, then 521, 403, 1 and 0
        after the fifth
-   * - antenna check
-     - 22 nets over the ratio
+   * - antenna repair
+     - three rounds, each followed by a global route and a detailed route:
+       22 nets, then 15, then 7
+   * - extracted, after
+     - func, bist, tap -6.37 ns (TNS -310 ns); hold +0.012 ns or more in
+       every mode
+   * - finish and GDS
+     - 35 s and 400 s
+
+The patch routed clean, but its extracted timing was far worse than the
+ECO's own figure. The worst path ran through nets in bank B's tile 3 that
+the ECO had rerouted: net ``_013597_``, with pins 31 um apart, extracted at
+194 fF against 7 fF in route-21, and a fanout buffer's net at 358 fF. The
+guide route had sent those nets around gcells that the detailed wires
+already filled, and the detailed router followed the guides. Commit
+``1b46c50`` routes the guides at unlimited capacity, so they take the short
+way and the detailed router resolves the overflow near the patch. On
+route-21's database that also leaves no guide marked congested after a
+diode repair. That ECO has not yet run on a full patch.
+
+Route-21c went on into the views and ``signoff run`` on this database, for
+the checks that do not depend on its setup figure (DRC, LVS, IR drop, the
+clock pin slew after the clock driver upsizing, the removal check).
