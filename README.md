@@ -96,7 +96,10 @@ Open items, each with its figure in `signoff/pending`:
   weak gate on a long wire inside bank B's tile 1, and it had not yet
   passed detailed routing when these records were written.
   Route-21c ([runs/route_21c.rst](runs/route_21c.rst)) reran route-21's ECO
-  with the patch rerouted alone, which now converges.
+  with the patch rerouted alone. The reroute converged, but its guides sent
+  patch nets around bank B's full gcells and the ECO extracted at -6.37 ns;
+  the ECO now guides its patch at unlimited capacity (`1b46c50`), not yet
+  through a full run.
 - Removal in shift and capture: -0.003 ns from `rst_n` into the reset
   synchroniser's second stage at the slow corner in route-20. Two delay
   cells ahead of the synchroniser's reset pins (`9b35653`) give +0.19 ns
