@@ -92,3 +92,28 @@ diode repair. That ECO has not yet run on a full patch.
 Route-21c went on into the views and ``signoff run`` on this database, for
 the checks that do not depend on its setup figure (DRC, LVS, IR drop, the
 clock pin slew after the clock driver upsizing, the removal check).
+
+Sign-off, as far as it had run
+------------------------------
+
+``signoff run`` had reported these groups when the records were written.
+The project's own checks after it had not yet run.
+
+.. code-block:: text
+
+   PASS  grid, power, ir, equiv, crossings, bench, coverage, macros, corners, sdc
+   FAIL  lvs          opens: clk_trunk_3 is in 2 pieces, clk_trunk_0 is in 2 pieces
+   FAIL  routing      2 of 96352 signal nets open (the same two trunk nets)
+   FAIL  parasitics   clk_trunk_3, clk_trunk_0 without full parasitics
+   FAIL  antenna      4 nets on template SRAM B0's BIST data pins, ratio up to 201 of 200
+   OPEN  slack        setup -6.37 ns (the detoured patch), recovery -0.070 ns
+   OPEN  clocks       clock pin slew 167.2 ps of 150 ps at the typical corner on one pin
+   OPEN  electrical   slew and capacitance on the detoured nets and SRAM B0's pins
+
+The ECO left two nets of the clock trunk open. The trunk's nets carry
+their own rule and are dont_touch, and the patch's reroute did not
+reconnect them after their wires were destroyed. The cause was not
+traced further here. The ECO must keep the trunk's nets out of the patch or
+reroute them whole, and route-22's ECO, which began before this was seen,
+has the same exposure. Sign-off's IR drop passes on the grid of
+``c23e5b8``. The project's own IR-drop check had not run.

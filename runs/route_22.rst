@@ -92,6 +92,10 @@ hold repair, on extracted wires, is where this is closed.
 Not run here
 ------------
 
-The run was still in its ECO when these records were written. It had not
+Its ECO read -2.08 ns (TNS -84.0 ns) and hold -0.43 ns on the extracted
+wires before repair, and -0.967 ns (TNS -10.1 ns) with hold +0.050 ns or
+more after it, in its own session. Legalization moved 422 cells, 260 of
+them over 10 um, and 998 nets went to the reroute. The run was still in
+that reroute when these records were written. It had not
 reached finish, GDS or sign-off, so there is no extracted or signed-off
 figure of the new RTL yet.
