@@ -99,7 +99,8 @@ Open items, each with its figure in `signoff/pending`:
   with the patch rerouted alone. The reroute converged, but its guides sent
   patch nets around bank B's full gcells and the ECO extracted at -6.37 ns;
   the ECO now guides its patch at unlimited capacity (`1b46c50`), not yet
-  through a full run.
+  through a full run. Route-21c's ECO also left two clock trunk nets open
+  (sign-off LVS and routing), a weakness of the ECO that is not yet fixed.
 - Removal in shift and capture: -0.003 ns from `rst_n` into the reset
   synchroniser's second stage at the slow corner in route-20. Two delay
   cells ahead of the synchroniser's reset pins (`9b35653`) give +0.19 ns
