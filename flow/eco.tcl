@@ -222,29 +222,100 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   }
   utl::info FLW 80 "Rerouting $touched nets of the patch."
 
-  # Give the patch's nets new guides
-  # A global route of the whole design keeps every detailed wire and routes
-  # only the nets without one, in seconds. The detailed router then routes
-  # those nets alone, since it skips nets that arrive routed. The route is
-  # not timing-driven, because the maze router asks the timer for a net's
-  # slack on every pass, and with ten scenes loaded route-21c's ran for over
-  # 20 minutes without finishing. It takes every layer's capacity as
-  # unlimited, because the detailed wires fill bank B's gcells: in
-  # route-21c a patch net with pins 31 um apart was guided around them and
-  # extracted at 194 fF against 7 fF before, and the ECO ended at -6.37 ns.
-  # The detailed router resolves the patch's local overflow.
-  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-  global_route -allow_congestion -critical_nets_percentage 0 -infinite_cap
-  set unguided 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
-      incr unguided
+  # Guide every unrouted net by the box of its pins
+  # A global route of the whole design detours the patch's nets around the
+  # gcells that the detailed wires fill: in route-21c a patch net with pins
+  # 31 um apart was guided around bank B and extracted at 194 fF against
+  # 7 fF before. At unlimited capacity its guides ran straight through them,
+  # and route-22's reroute started from 15,866 violations and stalled near
+  # 1,000. A guide on every layer over the pins' box, one gcell wider, keeps
+  # each net local and leaves the detailed router free inside the box.
+  proc guide_unrouted {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+    set die [$block getDieArea]
+    set pin_layer [$tech findLayer Metal1]
+    set layers {}
+    foreach name {Metal2 Metal3 Metal4 Metal5} {
+      lappend layers [$tech findLayer $name]
     }
+    set guided 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getTermCount] < 2} {
+        continue
+      }
+      $net clearGuides
+      set boxes {}
+      foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+      }
+      set x_min [$die xMax]
+      set y_min [$die yMax]
+      set x_max [$die xMin]
+      set y_max [$die yMin]
+      foreach box $boxes {
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set y_min [expr {min($y_min, [$box yMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+        set y_max [expr {max($y_max, [$box yMax])}]
+        set pin_box [odb::new_Rect [expr {[$box xMin] / $grid * $grid}] [expr {[$box yMin] / $grid * $grid}] \
+          [expr {([$box xMax] / $grid + 1) * $grid}] [expr {([$box yMax] / $grid + 1) * $grid}]]
+        set guide [odb::dbGuide_create $net $pin_layer [lindex $layers 0] $pin_box 0]
+        $guide setIsConnectedToTerm 1
+      }
+      set x_min [expr {max([$die xMin], ($x_min / $grid - 1) * $grid)}]
+      set y_min [expr {max([$die yMin], ($y_min / $grid - 1) * $grid)}]
+      set x_max [expr {min([$die xMax], ($x_max / $grid + 2) * $grid)}]
+      set y_max [expr {min([$die yMax], ($y_max / $grid + 2) * $grid)}]
+      foreach layer $layers upper [concat [lrange $layers 1 end] [lindex $layers end]] {
+        odb::dbGuide_create $net $layer $upper [odb::new_Rect $x_min $y_min $x_max $y_max] 0
+      }
+      incr guided
+    }
+    utl::info FLW 86 "Guided $guided unrouted nets by their pins."
   }
-  if {$unguided > 0} {
-    utl::error FLW 86 "$unguided nets of the patch have no guide."
-  }
+  guide_unrouted
   set end_iteration [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 20}]
+
+  # Hold the clock trunk's wires
+  # The detailed router rips up and reroutes the parts of any net that cross
+  # a region with violations, the trunk's non-default wires too, whatever
+  # their wire type or dont_touch. In route-21c that left clk_trunk_0 and
+  # clk_trunk_3 open at a pin with no violation reported. Each routed net
+  # with a non-default rule is therefore made special for the ECO's routes,
+  # with its shapes copied as special wires that the router keeps as fixed,
+  # and its own wire is attached again before the database is written.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    set special [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          odb::dbSBox_create $special [$shape getTechVia] [$point x] [$point y] NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire $special
+  }
+  utl::info FLW 87 "Holding [expr {[llength $held] / 3}] clock trunk nets as fixed wires."
 
   # Route the patch in detail
   # A pin of the patch can find every access point taken by old wires
@@ -291,19 +362,27 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
       }
       utl::info FLW 81 "No access point on $pin, rerouting $cleared nets around it."
     }
-    global_route -allow_congestion -critical_nets_percentage 0 -infinite_cap
+    guide_unrouted
   }
 
   # Repair antennas on the rerouted nets
-  # The patch's reroute left 52 nets over the ratio in route-12e. The diode
-  # repair leaves guides marked congested, which the detailed router refuses
-  # (DRT-0352, route-21c), so the guides are routed again first.
+  # The patch's reroute left 52 nets over the ratio in route-12e. The nets
+  # that the diode repair unroutes are guided again by their pins, since
+  # the repair's own guides are marked congested and the detailed router
+  # refuses them (DRT-0352, route-21c).
   check_antennas
   for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
     repair_antennas_released -iterations 1 -ratio_margin 10
-    global_route -allow_congestion -critical_nets_percentage 0 -infinite_cap
+    guide_unrouted
     detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
     check_antennas
+  }
+
+  # Attach the trunk's own wires again
+  foreach {net wire special} $held {
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
   }
   write_db $::env(PNR_DIR)/eco.odb
 
