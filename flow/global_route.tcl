@@ -72,10 +72,16 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
-# Route globally
+# Route globally, critical nets first
 # Without -allow_congestion the router stops on any overflow left after its
-# iterations, so a congested placement never reaches detailed routing.
-global_route -congestion_iterations 30 \
+# iterations, so a congested placement never reaches detailed routing. The
+# router's congestion passes detour nets around bank B, and in route-22 a
+# two-pin net on the worst path, 176 um apart, was taken 590 um around it.
+# The 5% of nets with the worst slack on the placement estimate are routed
+# ahead of the others.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+global_route -congestion_iterations 30 -critical_nets_percentage 5 \
   -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt -verbose
 
 # Repair on the global routes
@@ -84,7 +90,6 @@ global_route -congestion_iterations 30 \
 # capacitance and setup are repaired again on the routed estimate.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set_max_transition 0.75 [current_design]
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts "groute: before repair"
 report_worst_slack -max
@@ -97,6 +102,30 @@ report_tns
 # (GRT-0228). The moved and added cells are legalized and routed after each
 # repair, and their nets timed on the new routes.
 repair_design -slew_margin 10 -cap_margin 10
+
+# Buffer the drivers left over the slew limit
+# Repair upsizes a driver over its limit, or splits its net by the net's
+# Steiner length, which misses a detour. Route-22's worst path began with
+# an sg13g2_o21ai_1, which has no larger size, on such a net: a 1.17 ns edge
+# at global routing and 1.93 ns once extracted. A cell output still over
+# the limit gets a buffer beside it.
+set slew_buffers 0
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= 0.75} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+    -location [list [$block dbuToMicrons $x] [$block dbuToMicrons $y]] \
+    -buffer_name slew_buffer_$slew_buffers -net_name slew_buffer_${slew_buffers}_net
+  utl::info FLW 88 [format "Buffered %s at %.2f ns." [get_full_name $pin] $slew]
+  incr slew_buffers
+}
 global_route -start_incremental
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
