@@ -288,7 +288,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   # clk_trunk_3 open at a pin with no violation reported. Each routed net
   # with a non-default rule is therefore made special for the ECO's routes,
   # with its shapes copied as special wires that the router keeps as fixed,
-  # and its own wire is attached again before the database is written.
+  # and its own wire is attached again before the database is written. Its
+  # guides go, because the router stops on the guides of a net that it does
+  # not route (DRT-0218).
   set held {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
@@ -312,6 +314,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
       }
     }
     $wire detach
+    $net clearGuides
     $net setSpecial
     lappend held $net $wire $special
   }
