@@ -72,16 +72,12 @@ set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
-# Route globally, critical nets first
+# Route globally
 # Without -allow_congestion the router stops on any overflow left after its
-# iterations, so a congested placement never reaches detailed routing. The
-# router's congestion passes detour nets around bank B, and in route-22 a
-# two-pin net on the worst path, 176 um apart, was taken 590 um around it.
-# The 5% of nets with the worst slack on the placement estimate are routed
-# ahead of the others.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-global_route -congestion_iterations 30 -critical_nets_percentage 5 \
+# iterations, so a congested placement never reaches detailed routing.
+# Ranking the 5% most critical nets first (-critical_nets_percentage 5)
+# gave the same routes to the last micron in route-23, so it is not used.
+global_route -congestion_iterations 30 \
   -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt -verbose
 
 # Repair on the global routes
@@ -90,6 +86,7 @@ global_route -congestion_iterations 30 -critical_nets_percentage 5 \
 # capacitance and setup are repaired again on the routed estimate.
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set_max_transition 0.75 [current_design]
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts "groute: before repair"
 report_worst_slack -max
