@@ -99,13 +99,24 @@ report_tns
 # (GRT-0228). The moved and added cells are legalized and routed after each
 # repair, and their nets timed on the new routes.
 repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {2000 1000}
+global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
+global_route -start_incremental
+detailed_placement -max_displacement {2000 1000}
+global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
 
 # Buffer the drivers left over the slew limit
-# Repair upsizes a driver over its limit, or splits its net by the net's
-# Steiner length, which misses a detour. Route-22's worst path began with
-# an sg13g2_o21ai_1, which has no larger size, on such a net: a 1.17 ns edge
-# at global routing and 1.93 ns once extracted. A cell output still over
-# the limit gets a buffer beside it.
+# The reroute after repair_timing detours some nets anew, and repair splits
+# a net by its Steiner length, which misses a detour. Route-22's worst path
+# began with an sg13g2_o21ai_1, which has no larger size, on such a net: a
+# 1.17 ns edge at global routing and 1.93 ns once extracted. A cell output
+# over the limit on the last routes gets a buffer beside it. A second
+# repair_design here is avoided, because on a rerouted database it stopped
+# in the router's maze search (GRT-0183).
+estimate_parasitics -global_routing
 set slew_buffers 0
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
   set slew [get_property $pin slew_max]
@@ -123,11 +134,6 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
   utl::info FLW 88 [format "Buffered %s at %.2f ns." [get_full_name $pin] $slew]
   incr slew_buffers
 }
-global_route -start_incremental
-detailed_placement -max_displacement {2000 1000}
-global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/route_congestion.rpt
