@@ -222,14 +222,18 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   }
   utl::info FLW 80 "Rerouting $touched nets of the patch."
 
-  # Guide every unrouted net by the box of its pins
-  # A global route of the whole design detours the patch's nets around the
-  # gcells that the detailed wires fill: in route-21c a patch net with pins
-  # 31 um apart was guided around bank B and extracted at 194 fF against
-  # 7 fF before. At unlimited capacity its guides ran straight through them,
-  # and route-22's reroute started from 15,866 violations and stalled near
-  # 1,000. A guide on every layer over the pins' box, one gcell wider, keeps
-  # each net local and leaves the detailed router free inside the box.
+  # Guide every unrouted net
+  # A global route of the whole design keeps every detailed wire and guides
+  # only the nets without one, in seconds, not timing-driven, because with
+  # ten scenes loaded the maze router's slack queries ran for over 20
+  # minutes in route-21c. Its guides detour nets around the gcells that the
+  # detailed wires fill: a patch net with pins 31 um apart was guided around
+  # bank B and extracted at 194 fF against 7 fF before. A net whose pins'
+  # box, one gcell wider, clears every macro is therefore guided over that
+  # box on Metal2 to Metal5 instead, which keeps it local. Over a macro the
+  # global route's guides stay, since route-22's reroute with box guides
+  # there shorted 1,052 times to the SRAMs' Metal4 supply pins and the
+  # grid's Metal5 straps.
   proc guide_unrouted {} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -240,12 +244,20 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
     foreach name {Metal2 Metal3 Metal4 Metal5} {
       lappend layers [$tech findLayer $name]
     }
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+      }
+    }
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    global_route -allow_congestion -critical_nets_percentage 0
     set guided 0
+    set kept 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getTermCount] < 2} {
         continue
       }
-      $net clearGuides
       set boxes {}
       foreach iterm [$net getITerms] {
         lappend boxes [$iterm getBBox]
@@ -262,21 +274,38 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
         set y_min [expr {min($y_min, [$box yMin])}]
         set x_max [expr {max($x_max, [$box xMax])}]
         set y_max [expr {max($y_max, [$box yMax])}]
-        set pin_box [odb::new_Rect [expr {[$box xMin] / $grid * $grid}] [expr {[$box yMin] / $grid * $grid}] \
-          [expr {([$box xMax] / $grid + 1) * $grid}] [expr {([$box yMax] / $grid + 1) * $grid}]]
-        set guide [odb::dbGuide_create $net $pin_layer [lindex $layers 0] $pin_box 0]
-        $guide setIsConnectedToTerm 1
       }
       set x_min [expr {max([$die xMin], ($x_min / $grid - 1) * $grid)}]
       set y_min [expr {max([$die yMin], ($y_min / $grid - 1) * $grid)}]
       set x_max [expr {min([$die xMax], ($x_max / $grid + 2) * $grid)}]
       set y_max [expr {min([$die yMax], ($y_max / $grid + 2) * $grid)}]
+      set clear 1
+      foreach macro $macros {
+        if {[$macro xMin] < $x_max && [$macro xMax] > $x_min && [$macro yMin] < $y_max && [$macro yMax] > $y_min} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        if {[llength [$net getGuides]] == 0} {
+          utl::error FLW 89 "Net [$net getName] has no guide."
+        }
+        incr kept
+        continue
+      }
+      $net clearGuides
+      foreach box $boxes {
+        set pin_box [odb::new_Rect [expr {[$box xMin] / $grid * $grid}] [expr {[$box yMin] / $grid * $grid}] \
+          [expr {([$box xMax] / $grid + 1) * $grid}] [expr {([$box yMax] / $grid + 1) * $grid}]]
+        set guide [odb::dbGuide_create $net $pin_layer [lindex $layers 0] $pin_box 0]
+        $guide setIsConnectedToTerm 1
+      }
       foreach layer $layers upper [concat [lrange $layers 1 end] [lindex $layers end]] {
         odb::dbGuide_create $net $layer $upper [odb::new_Rect $x_min $y_min $x_max $y_max] 0
       }
       incr guided
     }
-    utl::info FLW 86 "Guided $guided unrouted nets by their pins."
+    utl::info FLW 86 "Guided $guided unrouted nets by their pins' boxes, $kept over macros by the global route."
   }
   guide_unrouted
   set end_iteration [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 20}]
