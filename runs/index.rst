@@ -216,13 +216,22 @@ Area is the standard-cell area of the last database.
      - 0 after the patch's route
      - not measured
    * - route-22
-     - ``a69c770``, flow to ``d8d965d``
-     - detailed route, running when recorded
-     - -0.75 (global routes, after repair)
-     - -10.2
-     - -0.30 (global routes, template SRAM data pins)
+     - ``a69c770``, flow to ``d8d965d``, ECO of ``b320ad1``
+     - ECO, in its antenna rounds when recorded
+     - -2.08 (extracted before the ECO; -0.967 in its own session after it)
+     - -84.0
+     - -0.43 (extracted before the ECO; +0.050 after it, own session)
      - 0
-     - not reached
+     - 0 after the patch's first route
+     - not measured
+   * - route-23
+     - ``fd40c50`` from route-22's repair, ECO of ``b320ad1``
+     - ECO, in its reroute when recorded
+     - -2.30 (extracted before the ECO; -0.700 in its own session after it)
+     - -73.0
+     - -0.34 (extracted before the ECO; +0.052 after it, own session)
+     - 0
+     - 0 after detailed route
      - not measured
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
@@ -300,3 +309,4 @@ Records:
    route_21
    route_21c
    route_22
+   route_23

@@ -84,10 +84,10 @@ the ECO had rerouted: net ``_013597_``, with pins 31 um apart, extracted at
 194 fF against 7 fF in route-21, and a fanout buffer's net at 358 fF. The
 guide route had sent those nets around gcells that the detailed wires
 already filled, and the detailed router followed the guides. Commit
-``1b46c50`` routes the guides at unlimited capacity, so they take the short
-way and the detailed router resolves the overflow near the patch. On
-route-21's database that also leaves no guide marked congested after a
-diode repair. That ECO has not yet run on a full patch.
+``1b46c50`` routed the guides at unlimited capacity, so that they took the
+short way, but on route-22's patch that reroute did not converge. The ECO
+of ``b320ad1`` guides each patch net clear of the macros over its pins' box
+instead (see route-22's record).
 
 Route-21c went on into the views and ``signoff run`` on this database, for
 the checks that do not depend on its setup figure (DRC, LVS, IR drop, the

@@ -89,13 +89,58 @@ The SRAM's hold time at the slow corner is 0.95 ns, and the SRAM clock
 pins arrive with the registers there rather than ahead of them. The ECO's
 hold repair, on extracted wires, is where this is closed.
 
+ECO
+---
+
+The routed database read -2.08 ns (TNS -84.0 ns) and hold -0.43 ns on
+extracted wires. The worst path is the one seen at global routing, now
+worse: the ``sg13g2_o21ai_1`` in bank B's tile 1 drives 128 fF with a
+1.93 ns edge, and the launching slot register is clocked 0.46 ns after the
+capturing ``stage1_ok`` register. The net's two pins are 176 um apart, but
+its global route goes west to x = 1,318 um and back, about 590 um, around
+the gcells below the pin edge of bank B's template SRAM 1.
+
+The repair resized and added hold buffers in its own session, to -0.967 ns
+(TNS -10.1 ns) and hold +0.050 ns in every mode. Legalization moved 422
+cells, 260 of them over 10 um, and 998 nets went to the reroute. Four
+versions of the ECO's reroute ran on this patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO commit
+     - Guides
+     - Result
+   * - ``1b46c50``
+     - global route at unlimited capacity
+     - 15,866 violations after the first pass, about 1,000 after 20
+       iterations (93 min), then stopped with the session
+   * - ``6c0acba``
+     - boxes over the pins, trunk held as special wires
+     - stopped before the first pass with DRT-0218 on ``core_clk``, a held
+       net that kept its guides
+   * - ``3241708``
+     - boxes over the pins, held nets without guides
+     - 13,003, then 1,390 after five passes, 1,052 of them Metal4 shorts to
+       VDD and VSS over ``nc_buffer``'s SRAM 1 and the template SRAMs,
+       where the boxes crossed the macros' supply pins; stopped
+   * - ``b320ad1``
+     - boxes for nets clear of macros (1,041), global route for those over
+       a macro (72)
+     - 9,658, then 950, 263, 106, 27 and 0 after the seventh pass; antenna
+       round 1 found 19 nets and added 40 diodes, round 2 found 2 nets
+
+The run used route-22's own extraction of its routed database, kept from
+the first ECO (``ECO_SPEF_DIR``), and the global route script of its
+global route stage (``1b46c50``), so that make did not rebuild the routed
+database. The 20 clock trunk nets with a non-default rule were held as
+special wires through every detailed route of the ECO, which is the fix
+for the two trunk nets that route-21c's ECO left open.
+
 Not run here
 ------------
 
-Its ECO read -2.08 ns (TNS -84.0 ns) and hold -0.43 ns on the extracted
-wires before repair, and -0.967 ns (TNS -10.1 ns) with hold +0.050 ns or
-more after it, in its own session. Legalization moved 422 cells, 260 of
-them over 10 um, and 998 nets went to the reroute. The run was still in
-that reroute when these records were written. It had not
-reached finish, GDS or sign-off, so there is no extracted or signed-off
-figure of the new RTL yet.
+The ECO was in its second antenna round when these records were written.
+Its extraction after the patch, finish, GDS and sign-off had not run, so
+there is no extracted or signed-off figure of the new RTL yet, and the
+trunk hold is not yet seen through sign-off's routing and LVS checks.

@@ -92,15 +92,24 @@ Open items, each with its figure in `signoff/pending`:
   `a69c770` registers each candidate's wires in the match cell and the
   pairing unit's sort key, and route-22 ([runs/route_22.rst](runs/route_22.rst))
   took those two classes from -0.63 ns and -0.51 ns to within 0.1 ns at
-  global routing. Route-22 stands at -0.75 ns (TNS -10.2 ns) there, from a
-  weak gate on a long wire inside bank B's tile 1, and it had not yet
-  passed detailed routing when these records were written.
-  Route-21c ([runs/route_21c.rst](runs/route_21c.rst)) reran route-21's ECO
-  with the patch rerouted alone. The reroute converged, but its guides sent
-  patch nets around bank B's full gcells and the ECO extracted at -6.37 ns;
-  the ECO now guides its patch at unlimited capacity (`1b46c50`), not yet
-  through a full run. Route-21c's ECO also left two clock trunk nets open
-  (sign-off LVS and routing), a weakness of the ECO that is not yet fixed.
+  global routing, where it stood at -0.75 ns (TNS -10.2 ns). Once routed
+  and extracted it reads -2.08 ns (TNS -84.0 ns), and route-23
+  ([runs/route_23.rst](runs/route_23.rst)), with slew buffers after the
+  global route's repair, reads -2.30 ns (TNS -73.0 ns). In both the worst
+  paths lie inside bank B beside template SRAM 1's pin edge: single-strength
+  gates drive 60 to 130 fF of detoured wire, and the launching bank register
+  is clocked about 0.5 ns after the capturing tile register. The ECO takes
+  both runs to -0.97 ns and -0.70 ns in its own session, not yet extracted
+  or signed off.
+  The ECO reroutes its patch alone. Guides from a global route detoured
+  patch nets around bank B's full gcells in route-21c (-6.37 ns extracted),
+  and unlimited-capacity guides did not converge in route-22. The ECO of
+  `b320ad1` guides each patch net over its pins' box where that box clears
+  every macro, and by the global route over a macro; on route-22's patch it
+  went from 9,658 violations to 0 in seven passes. It also holds the clock
+  trunk's non-default nets as fixed special wires through its routes, the
+  fix for the two trunk nets that route-21c's ECO left open; that is not
+  yet through sign-off's routing and LVS checks.
 - Removal in shift and capture: -0.003 ns from `rst_n` into the reset
   synchroniser's second stage at the slow corner in route-20. Two delay
   cells ahead of the synchroniser's reset pins (`9b35653`) give +0.19 ns
