@@ -217,10 +217,10 @@ Area is the standard-cell area of the last database.
      - not measured
    * - route-22
      - ``a69c770``, flow to ``d8d965d``, ECO of ``b320ad1``
-     - ECO, in its antenna rounds when recorded
-     - -2.08 (extracted before the ECO; -0.967 in its own session after it)
-     - -84.0
-     - -0.43 (extracted before the ECO; +0.050 after it, own session)
+     - GDS; sign-off running when recorded
+     - -1.285 (extracted after the ECO; -2.08 before it)
+     - -77.5
+     - -0.063 (extracted after the ECO, slow corner)
      - 0
      - 0 after the patch's first route
      - not measured

@@ -137,10 +137,54 @@ database. The 20 clock trunk nets with a non-default rule were held as
 special wires through every detailed route of the ECO, which is the fix
 for the two trunk nets that route-21c's ECO left open.
 
+Extracted after the ECO
+-----------------------
+
+The ECO took 8,990 s from the saved extraction to its own extraction of
+the patched database. Func at the slow corner, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - ECO's own session
+     - Extracted after it
+   * - setup WNS
+     - -2.082 ns
+     - -0.967 ns
+     - -1.285 ns
+   * - setup TNS
+     - -84.0 ns
+     - -10.1 ns
+     - -77.5 ns
+   * - hold WNS (slow, func and capture)
+     - -0.427 ns
+     - +0.057 ns
+     - -0.063 ns (TNS -0.14 ns)
+   * - hold WNS (fast)
+     - -0.227 ns
+     - +0.050 ns
+     - +0.041 ns
+
+The worst class is now bank B's tile 11 into arbiter B (34 endpoints at
+-1.285 ns). Its path runs through ``fanout18577``, an ``sg13g2_buf_1``
+that the ECO's ``repair_design`` inserted, which drives 246 fF with a
+1.53 ns edge once extracted:
+
+.. code-block:: text
+
+   8    0.246    1.534    1.223    5.818 ^ fanout18577/X (sg13g2_buf_1)
+
+The ECO's session times old nets on the SPEF and has no estimate for a net
+that the repair creates (EST-0027), so the buffer was sized against its
+pin load alone. That also explains most of the TNS that the session's
+figure does not keep. The buffers that ``repair_design`` adds in the ECO
+need a wire estimate or a fixed strong size, which is not done yet.
+
 Not run here
 ------------
 
-The ECO was in its second antenna round when these records were written.
-Its extraction after the patch, finish, GDS and sign-off had not run, so
-there is no extracted or signed-off figure of the new RTL yet, and the
-trunk hold is not yet seen through sign-off's routing and LVS checks.
+GDS and sign-off were running when these records were written, so the trunk
+hold is not yet seen through sign-off's routing and LVS checks and there is
+no signed-off figure of the new RTL.

@@ -98,9 +98,11 @@ Open items, each with its figure in `signoff/pending`:
   global route's repair, reads -2.30 ns (TNS -73.0 ns). In both the worst
   paths lie inside bank B beside template SRAM 1's pin edge: single-strength
   gates drive 60 to 130 fF of detoured wire, and the launching bank register
-  is clocked about 0.5 ns after the capturing tile register. The ECO takes
-  both runs to -0.97 ns and -0.70 ns in its own session, not yet extracted
-  or signed off.
+  is clocked about 0.5 ns after the capturing tile register. Route-22's
+  ECO reads -0.97 ns in its own session and -1.285 ns (TNS -77.5 ns, hold
+  -0.063 ns) extracted after it: a buffer that the ECO's `repair_design`
+  added, sized without a wire estimate, drives 246 fF. Route-22's sign-off
+  was running when these records were written.
   The ECO reroutes its patch alone. Guides from a global route detoured
   patch nets around bank B's full gcells in route-21c (-6.37 ns extracted),
   and unlimited-capacity guides did not converge in route-22. The ECO of
