@@ -29,7 +29,7 @@ foreach pin $sync_pins {
 set delayed_net [[lindex $sync_pins 0] getNet]
 foreach step {1 2} {
   set input_net $delayed_net
-  set delayed_net [odb::dbNet_create $block rst_n_sync_delay_$step]
+  set delayed_net [odb::dbNet_create $block rst_n_sync_delay_${step}_net]
   set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] rst_n_sync_delay_$step]
   [$delay_cell findITerm A] connect $input_net
   [$delay_cell findITerm X] connect $delayed_net
