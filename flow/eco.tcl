@@ -72,6 +72,7 @@ foreach mode $modes {
 # The RC is kept for each scene, and the resizer aborts when it estimates
 # a changed net for a scene that was defined after the RC was set.
 source [file join [file dirname [info script]] wire_rc.tcl]
+source [file join [file dirname [info script]] route_rc.tcl]
 
 # Report every mode at both corners
 # A scene without a single timed path means that its mode did not load,

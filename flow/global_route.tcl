@@ -8,6 +8,7 @@ foreach lib $::env(PNR_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source flow/wire_rc.tcl
+source flow/route_rc.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -120,10 +120,10 @@ REPAIR_MODES ?= func bist tap shift capture
 MODE_SDCS := $(foreach mode,$(REPAIR_MODES),constraints/$(mode).sdc) constraints/common.tcl
 
 CTS_INPUTS := $(PNR_DIR)/dplace.odb flow/cts.tcl flow/macro_rows.tcl $(PNR_LIBS) $(PNR_SDC) constraints/common.tcl
-REPAIR_INPUTS := $(PNR_DIR)/cts.odb flow/repair.tcl flow/wire_rc.tcl $(MODE_SDCS)
-GROUTE_INPUTS := $(PNR_DIR)/repair.odb flow/global_route.tcl flow/antennas.tcl flow/wire_rc.tcl $(PNR_SDC) constraints/common.tcl
+REPAIR_INPUTS := $(PNR_DIR)/cts.odb flow/repair.tcl flow/wire_rc.tcl flow/route_rc.tcl $(MODE_SDCS)
+GROUTE_INPUTS := $(PNR_DIR)/repair.odb flow/global_route.tcl flow/antennas.tcl flow/wire_rc.tcl flow/route_rc.tcl $(PNR_SDC) constraints/common.tcl
 ROUTE_INPUTS := $(PNR_DIR)/groute.odb flow/route.tcl flow/antennas.tcl
-ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/antennas.tcl flow/extract.tcl flow/wire_rc.tcl $(MODE_SDCS)
+ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/antennas.tcl flow/extract.tcl flow/wire_rc.tcl flow/route_rc.tcl $(MODE_SDCS)
 FINISH_INPUTS := $(PNR_DIR)/eco.odb flow/finish.tcl
 GDS_INPUTS := $(PNR_DIR)/final_stream.gds flow/seal_fill.sh flow/fill.py
 

@@ -76,6 +76,7 @@ foreach mode $modes {
 # Set the layer RC after the scenes
 # The resizer aborts when it estimates a net for a scene defined after the RC.
 source flow/wire_rc.tcl
+source flow/route_rc.tcl
 
 # Estimate clock wires on Metal4 and Metal5, where the route stage puts them
 set_wire_rc -clock -layers {Metal4 Metal5}
