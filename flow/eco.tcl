@@ -136,25 +136,47 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   puts "eco: no violation, the database is passed on unchanged"
   write_db $::env(PNR_DIR)/eco.odb
 } else {
-  # Repair on the extracted wires in all modes at once
+  # Resize on the extracted wires in all modes at once
   # The resizer sees every scene, so a hold buffer for shift or capture is
   # kept off paths that are short of setup in func, bist or tap. No
   # incremental global route runs beside it: on a routed database that
   # destroys the wires of every net that it routes again, and route-21's
-  # reroute then started from 63,233 violations.
-  repair_design -slew_margin 10 -cap_margin 10
-
-  # Resize only
-  # The resizer has no estimate of its own behind the SPEF, so it cannot
-  # time a net that it splits, joins or swaps pins on. A swapped pin kept no
-  # wire of its net and timed short: route-20's ECO read -0.51 ns in its own
-  # session and -1.19 ns once extracted again, and on route-21's global
-  # routes the same repair left 114 drivers partly annotated. A resize keeps
-  # the net's annotation. With a placement estimate behind the SPEF instead,
-  # buffering stopped on the global router's old routes (GRT-0703, route-21b).
+  # reroute then started from 63,233 violations. The resizer has no
+  # estimate of its own behind the SPEF, so it cannot time a net that it
+  # splits, joins or swaps pins on. A swapped pin kept no wire of its net
+  # and timed short: route-20's ECO read -0.51 ns in its own session and
+  # -1.19 ns once extracted again. A resize keeps the net's annotation, so
+  # setup is repaired by resizing alone and ahead of any buffer.
   if {$setup_slack < 0.0} {
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
+
+  # Repair slew, capacitance and fanout
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # Size the new buffers for their wires
+  # A net that repair_design splits has no parasitics (EST-0027), so its
+  # buffers are sized for their pins alone. In route-22's ECO one such
+  # sg13g2_buf_1 drove 246 fF with a 1.53 ns edge and set the worst path.
+  # Each new buffer takes at least the size that its load needs, counted as
+  # 0.2 fF/um over its pins' box and 5 fF a pin.
+  set buffer_sizes 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set box [$net getTermBBox]
+    set load [expr {0.2 * [$block dbuToMicrons [expr {[$box dx] + [$box dy]}]] + 5.0 * ([$net getITermCount] - 1)}]
+    set needed [expr {$load < 60.0 ? 2 : ($load < 200.0 ? 4 : 8)}]
+    if {$needed > $size} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$needed]
+      incr buffer_sizes
+    }
+  }
+  utl::info FLW 90 "Upsized $buffer_sizes new buffers for their estimated load."
+
+  # Repair hold
   if {$hold_slack < 0.0} {
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
   }
@@ -182,6 +204,49 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   detailed_placement -max_displacement {300 200}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+
+  # Undo the resizes that were placed far away
+  # A larger master that no longer fits its gap goes to the nearest free
+  # sites. In route-22's ECO the legalizer moved 260 cells over 10 um, up
+  # to 73 um, and their longer wires took back what the resize gained.
+  # Such a cell gets its old master and place again, and the patch is
+  # legalized once more around it.
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] location master
+    if {[[$inst getMaster] getName] eq $master} {
+      continue
+    }
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    if {[$block dbuToMicrons [expr {abs($new_x - $x) + abs($new_y - $y)}]] <= 10.0} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+    incr reverted
+  }
+  utl::info FLW 91 "Restored the master and place of $reverted resized cells."
+  if {$reverted > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] \
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement {300 200}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    report_modes legalized
   }
 
   # Report how far the legalizer moved the patch
