@@ -174,7 +174,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
       incr buffer_sizes
     }
   }
-  utl::info FLW 90 "Upsized $buffer_sizes new buffers for their estimated load."
+  utl::info FLW 96 "Upsized $buffer_sizes new buffers for their estimated load."
 
   # Repair hold
   if {$hold_slack < 0.0} {
@@ -231,7 +231,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
     $inst setLocation $x $y
     incr reverted
   }
-  utl::info FLW 91 "Restored the master and place of $reverted resized cells."
+  utl::info FLW 97 "Restored the master and place of $reverted resized cells."
   if {$reverted > 0} {
     set locked {}
     foreach inst [$block getInsts] {
