@@ -136,22 +136,16 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   puts "eco: no violation, the database is passed on unchanged"
   write_db $::env(PNR_DIR)/eco.odb
 } else {
-  # Resize on the extracted wires in all modes at once
+  # Repair slew, capacitance and fanout
   # The resizer sees every scene, so a hold buffer for shift or capture is
   # kept off paths that are short of setup in func, bist or tap. No
   # incremental global route runs beside it: on a routed database that
   # destroys the wires of every net that it routes again, and route-21's
-  # reroute then started from 63,233 violations. The resizer has no
-  # estimate of its own behind the SPEF, so it cannot time a net that it
-  # splits, joins or swaps pins on. A swapped pin kept no wire of its net
-  # and timed short: route-20's ECO read -0.51 ns in its own session and
-  # -1.19 ns once extracted again. A resize keeps the net's annotation, so
-  # setup is repaired by resizing alone and ahead of any buffer.
-  if {$setup_slack < 0.0} {
-    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  }
-
-  # Repair slew, capacitance and fanout
+  # reroute then started from 63,233 violations. Note that repair_timing
+  # must not come first. Run on the SPEF alone, its first resize stopped
+  # with a segmentation fault in the global router's callback
+  # (grt::GlobalRouter::addDirtyNet) on route-23's database, and behind
+  # repair_design it ran clean.
   repair_design -slew_margin 10 -cap_margin 10
 
   # Size the new buffers for their wires
@@ -175,6 +169,16 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
     }
   }
   utl::info FLW 96 "Upsized $buffer_sizes new buffers for their estimated load."
+
+  # Resize for setup
+  # The resizer has no estimate of its own behind the SPEF, so it cannot
+  # time a net that it splits, joins or swaps pins on. A swapped pin kept no
+  # wire of its net and timed short: route-20's ECO read -0.51 ns in its own
+  # session and -1.19 ns once extracted again. A resize keeps the net's
+  # annotation, so setup is repaired by resizing alone.
+  if {$setup_slack < 0.0} {
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
 
   # Repair hold
   if {$hold_slack < 0.0} {
