@@ -192,19 +192,50 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   report_parasitic_annotation
   report_modes repaired
 
-  # Legalize the new and resized cells alone
-  # Unchanged cells are locked around the placer, so only the patch moves. A
+  # Legalize the patch with room beside it
+  # Unchanged cells are locked around the placer, so that only the patch
+  # and its row neighbours move. With every unchanged cell locked, route-23's
+  # ECO found no gap near 275 upsized cells, and taking their resizes back
+  # lost 0.96 ns. Unchanged cells within 8 um along the row of a new or
+  # resized cell are left free, so that the row can shift a few sites. A
   # buffer can land on an SRAM row, so the vertical window is as wide as in
   # the repair stage.
-  set locked {}
+  set window [expr {8 * [$block getDbUnitsPerMicron]}]
+  set patch_rows [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] \
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
     }
+    set box [$inst getBBox]
+    dict lappend patch_rows [$box yMin] [list [expr {[$box xMin] - $window}] [expr {[$box xMax] + $window}]]
   }
+  set locked {}
+  set freed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] \
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    if {[dict exists $patch_rows [$box yMin]]} {
+      foreach span [dict get $patch_rows [$box yMin]] {
+        if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      incr freed
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  utl::info FLW 98 "Legalizing the patch with $freed row neighbours free to move."
   detailed_placement -max_displacement {300 200}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
