@@ -217,21 +217,32 @@ Area is the standard-cell area of the last database.
      - not measured
    * - route-22
      - ``a69c770``, flow to ``d8d965d``, ECO of ``b320ad1``
-     - GDS; sign-off running when recorded
-     - -1.285 (extracted after the ECO; -2.08 before it)
+     - sign-off (SIGNOFF FAIL: slack, electrical, record)
+     - -1.285 (sign-off; -2.08 extracted before the ECO)
      - -77.5
-     - -0.063 (extracted after the ECO, slow corner)
+     - -0.063 (sign-off, slow corner, ``tms``)
      - 0
-     - 0 after the patch's first route
-     - not measured
+     - 0 (sign-off DRC and LVS pass)
+     - 1.57
    * - route-23
      - ``fd40c50`` from route-22's repair, ECO of ``b320ad1``
-     - ECO, in its reroute when recorded
-     - -2.30 (extracted before the ECO; -0.700 in its own session after it)
+     - ECO, cut off by the session's end; its ECO runs again with the
+       ECO of ``a5343df``
+     - -2.30 (extracted before the ECO)
      - -73.0
-     - -0.34 (extracted before the ECO; +0.052 after it, own session)
+     - -0.34 (extracted before the ECO)
      - 0
      - 0 after detailed route
+     - not measured
+   * - route-24
+     - ``d9f14d4`` from route-22's tree, layer RC fitted to sign-off's
+       extraction
+     - global route, detailed route running when recorded
+     - -1.06 (global routes, fitted RC; -1.44 before their repair)
+     - -40.6
+     - -0.31 (global routes)
+     - 0
+     - not reached
      - not measured
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
@@ -310,3 +321,4 @@ Records:
    route_21c
    route_22
    route_23
+   route_24

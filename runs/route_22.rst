@@ -182,9 +182,66 @@ pin load alone. That also explains most of the TNS that the session's
 figure does not keep. The buffers that ``repair_design`` adds in the ECO
 need a wire estimate or a fixed strong size, which is not done yet.
 
-Not run here
-------------
+Sign-off
+--------
 
-GDS and sign-off were running when these records were written, so the trunk
-hold is not yet seen through sign-off's routing and LVS checks and there is
-no signed-off figure of the new RTL.
+The first sign-off of the ECO's database stopped in the netlist read
+(``rtl``, ``structure``, ``crossings`` and ``equiv``), because the repair
+stage gave the reset delay cells and their nets the same names:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\rst_n_sync_delay_1' because a signal with the
+   same name was already created
+
+The repair stage now names the nets apart (``77bb6a4``). On route-22's
+database the two nets were renamed in the ECO's output by a one-off
+script, and finish, GDS, views and ``make signoff THREADS=12`` ran again
+from there. That sign-off gives SIGNOFF FAIL with 26 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - DRC and LVS on the GDS with seal ring and fill
+     - pass (0 violations, 26 of 26 LVS items)
+   * - routing, antenna, grid, IR drop, power
+     - pass (the held trunk nets are connected)
+   * - clocks
+     - pass, so the pending row of the clock pin slew is removed
+   * - slack
+     - open: setup -1.285 ns in func, bist and tap at the slow corner (148
+       endpoints, TNS -77.5 ns); hold -0.063 ns at the slow corner from
+       ``tms`` into the TAP state register
+   * - electrical
+     - open: slew into template SRAM 1 of superlayer B (``A_DIN[24]`` at
+       2.37 ns against 0.595 ns), four BIST data pins of its SRAM 0
+       (1.34 ns) and one window SRAM pin (0.75 ns); capacitance on
+       ``A_DOUT[38]`` of template SRAM 1 (116 fF against 64 fF) and on
+       ECO buffers ``fanout18570`` and ``fanout18572`` (369 and 339 fF)
+   * - record
+     - fail until ``runs/signoff.csv`` took this run's figures
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report
+     - fails at the slow corner: skew 0.611 ns against 0.6 ns, north
+       branches at a mean of 3.14 to 3.24 ns and south ones at 2.86 to
+       2.92 ns; typical and fast corners pass
+   * - scan shift, gate-level BIST with TAP readout, hold-buffer area
+     - pass
+   * - IR drop at 1.25 times the higher power
+     - pass: func VDD 14.8 mV and VSS 14.1 mV, shift VDD 16.2 mV and VSS
+       13.9 mV, against 24 mV
+   * - four-state simulation
+     - pass, IDCODE ``15a4d0ff``
+
+The VSS strap fix of ``c23e5b8`` thus closes the IR-drop row of route-20,
+and the trunk hold closes route-21c's open trunk nets.
+

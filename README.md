@@ -10,7 +10,7 @@ that completed it. The chip is built in IHP SG13G2 at 120 MHz as one flat
 block, `sandpiper`, with its pad ring (92 pads), ten SRAM macros, full scan in
 eight chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final layout of run route-20: pads, SRAMs, cells by unit and the grid](runs/layout.png)
+![Final layout of run route-22: pads, SRAMs, cells by unit and the grid](runs/layout.png)
 
 The design is **not signed off**. Release 1.0 is run route-20, a `make
 signoff` from a clean checkout of commit `7c6f2a2` in 186 minutes:
@@ -28,30 +28,39 @@ that records route-20. `signoff run --release` was not run, since it fails
 on any open item. The RTL is frozen at commit `a69c770`, after one batch that registers
 the arbiter's wire compare and the pairing unit's sort key ([runs/index.rst](runs/index.rst)).
 
+The latest sign-off is route-22 ([runs/route_22.rst](runs/route_22.rst)),
+on the frozen RTL, resumed stage by stage rather than from a clean
+checkout. It passes 26 checks, DRC, LVS, routing, antennas, clocks and IR
+drop among them, and the project's scan shift, gate-level BIST, hold-area,
+IR-drop and four-state checks. It fails setup (-1.285 ns), hold (-0.063 ns
+from `tms`), slew and capacitance into template SRAM 1 of superlayer B,
+and the project's clock report (skew 0.611 ns against 0.6 ns).
+`runs/signoff.csv` holds its figures.
+
 ## Targets and results
 
 Each row names the run that its figure comes from. Runs are listed in
-[runs/index.rst](runs/index.rst), and `runs/signoff.csv` holds route-20's
+[runs/index.rst](runs/index.rst), and `runs/signoff.csv` holds route-22's
 sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -1.69 ns, 961 endpoints, TNS -395 ns (fails) | route-20 |
-| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.27 ns | route-20 |
-| Hold, slow and fast corners | closed in every mode | hold closed in every mode (+0.042 ns worst); removal -0.003 ns in shift and capture, `rst_n` into the reset synchroniser (fails) | route-20 |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -1.285 ns, 148 endpoints, TNS -77.5 ns (fails) | route-22 |
+| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.31 ns | route-22 |
+| Hold, slow and fast corners | closed in every mode | -0.063 ns at the slow corner from `tms` into the TAP state register, 3 endpoints (fails); fast corner +0.041 ns | route-22 |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
 | Instances | about 32,000 (estimate) | 71,620 logic cells, 9,672 flops, 98,087 placed cells | route-20, CELLS_PER_SL = 12 |
 | Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 60.8% once routed | route-12e, route-20 |
 | Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-20 |
-| Scan chains | 8, lengths within 1% | 8 chains of 1,209 cells, 744 lockup latches, stitched by clock branch | route-20 |
-| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-20 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 2.73 to 3.19 ns, skew 0.461 ns; typical 0.330 ns; fast 0.239 ns | route-20 |
-| Hold buffers | under 8% of cell area | 0.27% | route-20 |
-| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-20 |
-| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 19.0 mV, VSS 34.8 mV; shift map VDD 16.0 mV, VSS 31.2 mV; against 24 mV at 1.25 times 310 mW (func, vectorless); VSS fails on one rail segment; sign-off `ir` passes | route-20 |
-| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-20 |
-| DRC and LVS | clean with seal ring and fill | both clean | route-20 |
+| Scan chains | 8, lengths within 1% | 8 chains of 1,244 cells, 703 lockup latches, stitched by clock branch | route-22 |
+| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-22 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 2.76 to 3.37 ns, skew 0.611 ns (fails); typical 0.459 ns; fast 0.369 ns | route-22 |
+| Hold buffers | under 8% of cell area | 0.34% | route-22 |
+| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-22 |
+| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 14.8 mV, VSS 14.1 mV; shift map VDD 16.2 mV, VSS 13.9 mV; against 24 mV; sign-off `ir` passes | route-22 |
+| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-22 |
+| DRC and LVS | clean with seal ring and fill | both clean | route-22 |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
 set the number of match cells per superlayer to 12, the lowest allowed, and
@@ -81,51 +90,34 @@ fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Setup in func, bist and tap: -1.69 ns at sign-off in route-20, after
-  -1.37 ns in route-15 and a global route at -1.05 ns in route-19's
-  one-session repair, three runs with different fixes (template row copies,
-  padded placement, repair of every mode in one session). Route-21
-  ([runs/route_21.rst](runs/route_21.rst)) estimated and extracted at
-  sign-off's capacitance in every stage and routed at -0.992 ns (TNS
-  -70.7 ns) before its ECO, with bank B's candidates into arbiter B's
-  history as the worst class (37 logic levels). The RTL freeze of
-  `a69c770` registers each candidate's wires in the match cell and the
-  pairing unit's sort key, and route-22 ([runs/route_22.rst](runs/route_22.rst))
-  took those two classes from -0.63 ns and -0.51 ns to within 0.1 ns at
-  global routing, where it stood at -0.75 ns (TNS -10.2 ns). Once routed
-  and extracted it reads -2.08 ns (TNS -84.0 ns), and route-23
-  ([runs/route_23.rst](runs/route_23.rst)), with slew buffers after the
-  global route's repair, reads -2.30 ns (TNS -73.0 ns). In both the worst
-  paths lie inside bank B beside template SRAM 1's pin edge: single-strength
-  gates drive 60 to 130 fF of detoured wire, and the launching bank register
-  is clocked about 0.5 ns after the capturing tile register. Route-22's
-  ECO reads -0.97 ns in its own session and -1.285 ns (TNS -77.5 ns, hold
-  -0.063 ns) extracted after it: a buffer that the ECO's `repair_design`
-  added, sized without a wire estimate, drives 246 fF. Route-22's sign-off
-  was running when these records were written.
-  The ECO reroutes its patch alone. Guides from a global route detoured
-  patch nets around bank B's full gcells in route-21c (-6.37 ns extracted),
-  and unlimited-capacity guides did not converge in route-22. The ECO of
-  `b320ad1` guides each patch net over its pins' box where that box clears
-  every macro, and by the global route over a macro; on route-22's patch it
-  went from 9,658 violations to 0 in seven passes. It also holds the clock
-  trunk's non-default nets as fixed special wires through its routes, the
-  fix for the two trunk nets that route-21c's ECO left open; that is not
-  yet through sign-off's routing and LVS checks.
-- Removal in shift and capture: -0.003 ns from `rst_n` into the reset
-  synchroniser's second stage at the slow corner in route-20. Two delay
-  cells ahead of the synchroniser's reset pins (`9b35653`) give +0.19 ns
-  on the placement estimate before any hold repair; route-22 has them, not
-  yet through sign-off.
-- Slew on 13 pins (2.566 ns against 2.507 ns) and capacitance on 4 repair
-  buffers (up to 400 fF against 300 fF), from the same nominal wire load.
-- Clock pin slew at the typical corner on 5 lockup latch gates (up to
-  164.8 ps against 150 ps). The ECO now upsizes the clock drivers of slow
-  sinks (`ca725aa`), not yet through sign-off.
-- IR drop: VSS 34.8 mV against 24 mV on one rail segment beside the south
-  VDD spine, where the grid dropped a VSS strap. The grid of `c23e5b8`
-  places that strap on both sides of the spine; route-21 has it but
-  stopped before the check.
+- Setup in func, bist and tap: -1.285 ns at sign-off in route-22 (148
+  endpoints, TNS -77.5 ns), after -1.69 ns in route-20 and -1.37 ns in
+  route-15. Route-22 read -0.75 ns at global routing and -2.08 ns once
+  routed and extracted, and route-23 ([runs/route_23.rst](runs/route_23.rst))
+  -0.54 ns and -2.30 ns. The worst paths lie inside bank B: single-strength
+  gates drive long wires, and the launching register is clocked up to
+  0.5 ns after the capturing one. Most of the gap between global routing
+  and extraction came from the estimate: the platform's layer figures give
+  Metal5 half the capacitance that sign-off extracts. Route-24
+  ([runs/route_24.rst](runs/route_24.rst)) repairs on layer RC fitted to
+  sign-off's extraction (`d9f14d4`) and reads -1.06 ns (TNS -40.6 ns) at
+  global routing, where route-23's routes read -1.62 ns (TNS -81.6 ns) on
+  the same figures. It was in detailed routing when these records were
+  written. The ECO of `a5343df` sizes the buffers that its `repair_design`
+  adds for their wires (one `sg13g2_buf_1` drove 246 fF in route-22) and
+  frees the patch's row neighbours for legalization; it is running on
+  route-23's routed database, not yet through sign-off.
+- Hold at the slow corner: -0.063 ns from `tms` into the TAP state register
+  (3 endpoints) in route-22, after its ECO read +0.057 ns in its own session.
+  Route-20's removal miss into the reset synchroniser is closed by the two
+  delay cells of `9b35653`.
+- Slew into template SRAM 1 of superlayer B (2.37 ns against 0.595 ns) and
+  four BIST data pins of its SRAM 0, and capacitance on one of its data
+  outputs (116 fF against 64 fF) and on two ECO buffers, in route-22: the
+  same long nets as the setup item.
+- Clock skew in the project's clock report: 0.611 ns at the slow corner
+  against 0.6 ns in route-22, the north branches about 0.3 ns after the
+  south ones. Sign-off's clock checks pass.
 
 ## Using the repository
 
