@@ -37,6 +37,12 @@ if {$routed} {
   set spef [file rootname $::env(CLOCK_DB)]_$corner.spef
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+  # Scale the capacitance to the corner
+  # The extraction rules are nominal only, and sign-off times the slow
+  # corner at 1.12 times their capacitance and the fast one at 0.88.
+  set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  adjust_rc -cc_factor $rc_scale -gndc_factor $rc_scale
   write_spef $spef
   read_spef $spef
 } else {
