@@ -153,7 +153,13 @@ utl::info FLW 52 [format "Trunk of %d %s over %.0f um from (%.1f %.1f) to (%.1f 
 
 # Drive each quadrant from the trunk end
 # A branch buffer sits at the centroid of its sinks, where the tree builder
-# starts that branch's tree.
+# starts that branch's tree. Each branch gets its own driver at the trunk
+# end, so that every long entry wire is one point-to-point net. With one
+# buffer driving all eight entries (0.54 pF extracted in route-22), the
+# north entries, which cross the macro row, arrived 0.19 ns later than the
+# global-route estimate and the south ones 0.06 ns earlier, and the skew
+# at the slow corner read 0.66 ns.
+lassign [[lindex $trunk_insts end] getLocation] end_x end_y
 set tap_nets {}
 foreach quadrant {SW NW NE SE} {
   foreach kind {branch gates} {
@@ -172,9 +178,13 @@ foreach quadrant {SW NW NE SE} {
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count}]
     set name "clk_${kind}_[string tolower $quadrant]"
+    set entry [odb::dbNet_create $block "${name}_entry"]
+    $entry setSigType CLOCK
+    lappend trunk_insts [add_buffer "${name}_driver" $trunk_master $trunk_end $entry $end_x $end_y]
+    lappend trunk_nets $entry
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    lappend trunk_insts [add_buffer "${name}_buf" $trunk_master $trunk_end $net $x $y]
+    lappend trunk_insts [add_buffer "${name}_buf" $trunk_master $entry $net $x $y]
     foreach iterm $members {
       $iterm connect $net
     }
