@@ -192,96 +192,27 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   report_parasitic_annotation
   report_modes repaired
 
-  # Legalize the patch with room beside it
+  # Legalize the new and resized cells alone
   # Unchanged cells are locked around the placer, so that only the patch
-  # and its row neighbours move. With every unchanged cell locked, route-23's
-  # ECO found no gap near 275 upsized cells, and taking their resizes back
-  # lost 0.96 ns. Unchanged cells within 8 um along the row of a new or
-  # resized cell are left free, so that the row can shift a few sites. A
-  # buffer can land on an SRAM row, so the vertical window is as wide as in
-  # the repair stage.
-  set window [expr {8 * [$block getDbUnitsPerMicron]}]
-  set patch_rows [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend patch_rows [$box yMin] [list [expr {[$box xMin] - $window}] [expr {[$box xMax] + $window}]]
-  }
+  # moves, and a resize that no longer fits its gap is placed further away.
+  # Two other ways lost more on route-23's patch: taking back the 275
+  # resizes placed over 10 um away took the ECO's session from -0.70 ns to
+  # -1.66 ns, and freeing the patch's row neighbours moved 637 cells over
+  # 10 um, gave a reroute of 3,485 nets and stopped the router on a broken
+  # net (DRT-0206). A buffer can land on an SRAM row, so the vertical window
+  # is as wide as in the repair stage.
   set locked {}
-  set freed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] \
-        || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    set box [$inst getBBox]
-    set near 0
-    if {[dict exists $patch_rows [$box yMin]]} {
-      foreach span [dict get $patch_rows [$box yMin]] {
-        if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
-          set near 1
-          break
-        }
-      }
-    }
-    if {$near} {
-      incr freed
-      continue
-    }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
-  utl::info FLW 98 "Legalizing the patch with $freed row neighbours free to move."
   detailed_placement -max_displacement {300 200}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
-  }
-
-  # Undo the resizes that were placed far away
-  # A larger master that no longer fits its gap goes to the nearest free
-  # sites. In route-22's ECO the legalizer moved 260 cells over 10 um, up
-  # to 73 um, and their longer wires took back what the resize gained.
-  # Such a cell gets its old master and place again, and the patch is
-  # legalized once more around it.
-  set reverted 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      continue
-    }
-    lassign [dict get $before $name] location master
-    if {[[$inst getMaster] getName] eq $master} {
-      continue
-    }
-    lassign $location x y
-    lassign [$inst getLocation] new_x new_y
-    if {[$block dbuToMicrons [expr {abs($new_x - $x) + abs($new_y - $y)}]] <= 10.0} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setLocation $x $y
-    incr reverted
-  }
-  utl::info FLW 97 "Restored the master and place of $reverted resized cells."
-  if {$reverted > 0} {
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] \
-          && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement -max_displacement {300 200}
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    report_modes legalized
   }
 
   # Report how far the legalizer moved the patch
@@ -451,8 +382,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   utl::info FLW 87 "Holding [expr {[llength $held] / 3}] clock trunk nets as fixed wires."
 
   # Route the patch in detail
-  # A pin of the patch can find every access point taken by old wires
-  # (DRT-1231). The wires of every net within 2 um of its cell are then
+  # The router can stop on a net that it left open (DRT-0206), which is
+  # then routed again from its guides. A pin of the patch can find every
+  # access point taken by old wires (DRT-1231). The wires of every net within 2 um of its cell are then
   # destroyed and the route runs again. A resized cell gets its old master
   # back only when its pin fails a second time, because the master is
   # usually the fix.
@@ -465,8 +397,16 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$pins eq "" || $attempt == 4} {
+    set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $route_log]
+    if {($pins eq "" && $broken eq "") || $attempt == 4} {
       error "eco: detailed route failed: $message"
+    }
+    foreach {line name} $broken {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 99 "Net $name left open by the router, routing it again."
     }
     foreach {line pin} $pins {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]

@@ -71,8 +71,52 @@ reach these loads. The cause lies in the placement of bank B's tile logic
 beside the SRAM pin edge and in the skew between the bank's registers and
 the tiles' cells, and neither is fixed by route-23.
 
+ECO again, with the ECO script of a5343df
+-----------------------------------------
+
+The first ECO was cut off by the end of the session in its antenna
+reroute. Its database was renamed as in route-22 (the reset delay nets),
+and the ECO ran again with later scripts. Three versions were tried on
+the same routed database, func at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO script
+     - Repair order
+     - Legalization
+     - Own session after repair
+     - After legalization
+   * - ``28a2d00``
+     - resize first
+     - unchanged cells locked
+     - stopped on the first resize (segmentation fault in
+       ``grt::GlobalRouter::addDirtyNet``)
+     -
+   * - ``40c8770``
+     - ``repair_design`` first, new buffers sized for their wires (40
+       upsized)
+     - unchanged cells locked, far resizes taken back (275)
+     - -0.700 ns (TNS -5.89 ns)
+     - -1.659 ns (TNS -53.3 ns), stopped there
+   * - ``a5343df``
+     - as above
+     - 2,277 row neighbours free, far resizes taken back (30)
+     - -0.700 ns (TNS -5.89 ns)
+     - -0.790 ns (TNS -8.89 ns); 1,369 cells moved, 637 of them over
+       10 um; 3,485 nets rerouted
+
+The crash was reproduced in a one-scene session on the same database: a
+resize on the SPEF alone stops in the global router's callback, and behind
+``repair_design`` it runs clean. With every unchanged cell locked, the
+legalizer found no gap near 275 of the 607 upsized cells, and taking their
+resizes back gave up most of the repair. With the row neighbours free the
+repair holds in the session, but the legalizer moves many of the freed
+neighbours far as well, so the reroute is three times route-22's. Its first
+reroute pass left 30,619 violations.
+
 Not run here
 ------------
 
-The ECO was in its reroute when these records were written. Finish, GDS and
-sign-off had not run.
+The ECO of ``a5343df`` was in its reroute when these records were written.
+Finish, GDS and sign-off had not run on it.

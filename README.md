@@ -85,7 +85,7 @@ hand-off views are built and read back by `make signoff`, and `doc/` holds
 the pinout, the chain description, the production test and BIST
 description with tester tables, and the integration notes, generated from
 route-20. CI passes 8 of 8: in 19 minutes alone on this machine, and in
-50 minutes at `a69c770` beside two flow runs that held 14 of the 15 cores. No ATPG tool is installed here, so no stuck-at pattern set or
+41 minutes at `c410477` beside three flow runs. No ATPG tool is installed here, so no stuck-at pattern set or
 fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
