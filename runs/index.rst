@@ -226,8 +226,8 @@ Area is the standard-cell area of the last database.
      - 1.57
    * - route-23
      - ``fd40c50`` from route-22's repair, ECO of ``b320ad1``
-     - ECO, cut off by the session's end; its ECO runs again with the
-       ECO of ``a5343df``
+     - ECO, cut off by the session's end, then stopped with DRT-0206 in
+       the ECO of ``a5343df``
      - -2.30 (extracted before the ECO)
      - -73.0
      - -0.34 (extracted before the ECO)
@@ -236,13 +236,13 @@ Area is the standard-cell area of the last database.
      - not measured
    * - route-24
      - ``d9f14d4`` from route-22's tree, layer RC fitted to sign-off's
-       extraction
-     - global route, detailed route running when recorded
-     - -1.06 (global routes, fitted RC; -1.44 before their repair)
-     - -40.6
-     - -0.31 (global routes)
+       extraction, ECO of ``f88285d``
+     - detailed route; ECO running when recorded
+     - -1.508 (extracted before the ECO; -1.06 on the global routes)
+     - -52.6
+     - -0.357 (extracted before the ECO)
      - 0
-     - not reached
+     - 0 after detailed route
      - not measured
 
 From place-12c on, overflow is the global router's: FastRoute's total for a

@@ -30,7 +30,7 @@ Stages
      - 34,067 violations after the first pass, 0 after the tenth; three
        antenna rounds (59 nets and 88 diodes, then 4 and 5, then none)
    * - ECO
-     - running
+     - stopped (DRT-0206, see below)
      - -2.30 ns (TNS -73.0 ns) and hold -0.34 ns extracted before it;
        -0.700 ns (TNS -5.89 ns) and hold +0.052 ns in its own session after
        the repair; 411 cells moved, 275 of them over 10 um; 863 nets
@@ -113,10 +113,21 @@ legalizer found no gap near 275 of the 607 upsized cells, and taking their
 resizes back gave up most of the repair. With the row neighbours free the
 repair holds in the session, but the legalizer moves many of the freed
 neighbours far as well, so the reroute is three times route-22's. Its first
-reroute pass left 30,619 violations.
+reroute pass left 30,619 violations, and after the fourth pass (2,907) the
+router stopped on a net that it had left open:
+
+.. code-block:: text
+
+   Error: _038168_ 1 pin not visited #guides = 11
+   Error: checkConnectivity break, net _038168_
+   [ERROR DRT-0206] checkConnectivity error.
+
+The ECO of ``f88285d`` therefore legalizes as route-22's did, with every
+unchanged cell locked and the far resizes kept, and routes a net named in
+such a stop again.
 
 Not run here
 ------------
 
-The ECO of ``a5343df`` was in its reroute when these records were written.
-Finish, GDS and sign-off had not run on it.
+Route-23 has no ECO result. Its ECO was not run again with ``f88285d``,
+since route-24 took the cores. Finish, GDS and sign-off did not run.

@@ -99,8 +99,20 @@ Stages
        and -1.06 ns (TNS -40.6 ns) after it, hold -0.31 ns; 16 slew
        buffers; antenna diodes 336, 48 and 7
    * - detailed route
+     - 5,889
+     - 0 violations, antenna rounds of 53 nets (89 diodes) and 6 nets
+       (12 diodes); against 8,660 s in route-22
+   * - ECO
      - running
-     -
+     - -1.508 ns (TNS -52.6 ns), hold -0.357 ns extracted before it;
+       -0.548 ns (TNS -7.58 ns) and hold +0.096 ns in the session of the
+       ECO of ``a5343df`` after repair, which was stopped for the ECO of
+       ``f88285d``
+
+Routed and extracted, route-24 reads -1.508 ns (TNS -52.6 ns), against
+-2.08 ns (TNS -84.0 ns) for route-22 and -2.30 ns (TNS -73.0 ns) for
+route-23. The loss between the global routes and extraction fell from
+1.3 to 1.8 ns to 0.45 ns.
 
 Against route-22's -0.61 ns before repair and -0.75 ns after it, the
 global-route figures now read worse, because the estimate sees the Metal5
@@ -130,5 +142,10 @@ which the north branches arrive about 0.3 ns after the south ones.
 Not run here
 ------------
 
-Detailed routing, the ECO, GDS and sign-off were running when these
-records were written.
+The ECO, GDS and sign-off were running when these records were written.
+Its first ECO, with ``a5343df``, was stopped in its reroute once route-23
+showed what that legalization does. Pulling the later commits into the
+clone for the ECO of ``f88285d`` also brought the clock-tree change of
+``622a98d`` and restarted the tree stage; it was stopped within a minute
+and the clone keeps ``flow/cts.tcl`` of ``d9f14d4``, whose saved hash
+matches the tree in the database.

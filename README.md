@@ -102,11 +102,11 @@ Open items, each with its figure in `signoff/pending`:
   ([runs/route_24.rst](runs/route_24.rst)) repairs on layer RC fitted to
   sign-off's extraction (`d9f14d4`) and reads -1.06 ns (TNS -40.6 ns) at
   global routing, where route-23's routes read -1.62 ns (TNS -81.6 ns) on
-  the same figures. It was in detailed routing when these records were
-  written. The ECO of `a5343df` sizes the buffers that its `repair_design`
-  adds for their wires (one `sg13g2_buf_1` drove 246 fF in route-22) and
-  frees the patch's row neighbours for legalization; it is running on
-  route-23's routed database, not yet through sign-off.
+  the same figures, and -1.508 ns (TNS -52.6 ns) routed and extracted,
+  against -2.08 ns and -2.30 ns for route-22 and route-23. The ECO of
+  `f88285d` sizes the buffers that its `repair_design` adds for their
+  wires (one `sg13g2_buf_1` drove 246 fF in route-22); it was running on
+  route-24's routed database when these records were written.
 - Hold at the slow corner: -0.063 ns from `tms` into the TAP state register
   (3 endpoints) in route-22, after its ECO read +0.057 ns in its own session.
   Route-20's removal miss into the reset synchroniser is closed by the two
