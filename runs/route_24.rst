@@ -139,6 +139,49 @@ pessimism removal). The slew buffers read the routes before the last reroute, so
 the last reroute detours is not seen. The clock figure matches route-22's sign-off clock report, in
 which the north branches arrive about 0.3 ns after the south ones.
 
+Template SRAM pin nets
+----------------------
+
+Before the ECO, the routed database still breaks the SRAM pins' own
+limits at the slow corner, all on the template SRAMs of superlayer B
+(``A_ADDR[0]`` of SRAM 1 at 1.22 ns against 0.595 ns, ``A_DOUT[51]`` of
+SRAM 0 at 160 fF against 64 fF). These nets are short by placement but
+long once routed. ``A_DOUT[51]`` runs 115 um from its pin to its
+register by the pins' box and 984 um routed, and ``A_ADDR[0]`` 194 um and
+1,160 um. Over every macro pin net of the routed database (an odb script
+on ``route.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Nets each
+     - Routed length over pins' box
+     - Nets routed over twice their box and 100 um
+   * - templates, superlayer A (2)
+     - 344
+     - 1.58 and 1.43
+     - 23 and 12
+   * - templates, superlayer B (2)
+     - 344
+     - 1.35 and 1.35
+     - 12 and 16
+   * - next-chamber buffer (4)
+     - 186
+     - 1.08 to 1.10
+     - 0
+   * - windows (2)
+     - 106
+     - 1.05
+     - 0
+
+The template SRAMs carry twice the pins of the others on their one pin
+edge, with their diodes and the bank's tile logic packed below it, and the
+detailed router detours up to 1.1 mm around that edge where the global
+route, at 0 overflow, saw no congestion. Room below the template SRAMs'
+pin edges, for example a partial placement blockage along it, is the next
+fix to try at placement.
+
 Not run here
 ------------
 
