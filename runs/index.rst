@@ -244,6 +244,16 @@ Area is the standard-cell area of the last database.
      - 0
      - 0 after detailed route
      - not measured
+   * - route-25
+     - ``622a98d`` from route-22's placement, one driver for each clock
+       branch entry
+     - global route, detailed route running when recorded
+     - -1.57 (global routes; -0.97 before their repair)
+     - -21.5
+     - -0.30 (global routes)
+     - 0
+     - not reached
+     - not measured
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
@@ -322,3 +332,4 @@ Records:
    route_22
    route_23
    route_24
+   route_25

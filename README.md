@@ -115,9 +115,15 @@ Open items, each with its figure in `signoff/pending`:
   four BIST data pins of its SRAM 0, and capacitance on one of its data
   outputs (116 fF against 64 fF) and on two ECO buffers, in route-22: the
   same long nets as the setup item.
-- Clock skew in the project's clock report: 0.611 ns at the slow corner
-  against 0.6 ns in route-22, the north branches about 0.3 ns after the
-  south ones. Sign-off's clock checks pass.
+- Clock skew in the project's clock report: 0.662 ns at the slow corner
+  against 0.6 ns in route-22, once the report scaled the extracted
+  capacitance to the corner as sign-off does (`feedcee`; 0.611 ns before).
+  The north branches arrive 0.25 to 0.35 ns after the south ones, where
+  the global-route estimate has them balanced, because one trunk-end buffer
+  drove all eight branch entries. Route-25
+  ([runs/route_25.rst](runs/route_25.rst)) gives each entry its own driver
+  (`622a98d`); it was in detailed routing when these records were written.
+  Sign-off's clock checks pass.
 
 ## Using the repository
 
