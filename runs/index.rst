@@ -237,7 +237,7 @@ Area is the standard-cell area of the last database.
    * - route-24
      - ``d9f14d4`` from route-22's tree, layer RC fitted to sign-off's
        extraction, ECO of ``f88285d``
-     - detailed route; ECO running when recorded
+     - detailed route; ECO stopped in its antenna reroute (C++ exception)
      - -1.508 (extracted before the ECO; -1.06 on the global routes)
      - -52.6
      - -0.357 (extracted before the ECO)

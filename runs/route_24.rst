@@ -103,11 +103,12 @@ Stages
      - 0 violations, antenna rounds of 53 nets (89 diodes) and 6 nets
        (12 diodes); against 8,660 s in route-22
    * - ECO
-     - running
+     - stopped
      - -1.508 ns (TNS -52.6 ns), hold -0.357 ns extracted before it;
-       -0.548 ns (TNS -7.58 ns) and hold +0.096 ns in the session of the
-       ECO of ``a5343df`` after repair, which was stopped for the ECO of
-       ``f88285d``
+       -0.548 ns (TNS -7.58 ns) and hold +0.096 ns in its own session
+       after repair; 373 cells moved (250 over 10 um), 767 nets rerouted
+       to 0 violations; the first antenna round's reroute (9 nets, 16
+       diodes) stopped with a C++ exception, see below
 
 Routed and extracted, route-24 reads -1.508 ns (TNS -52.6 ns), against
 -2.08 ns (TNS -84.0 ns) for route-22 and -2.30 ns (TNS -73.0 ns) for
@@ -185,8 +186,17 @@ fix to try at placement.
 Not run here
 ------------
 
-The ECO, GDS and sign-off were running when these records were written.
-Its first ECO, with ``a5343df``, was stopped in its reroute once route-23
+The ECO of ``f88285d`` routed its patch clean, found 9 antenna nets and
+stopped in the detailed route after their diodes:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+   Error: eco.tcl, 464 vector<bool>::_M_fill_insert
+
+No database was written, so route-24 has no ECO result, GDS or sign-off.
+The ECO writes nothing before its antenna rounds, and an exception in them
+loses the patch's whole reroute. Its first ECO, with ``a5343df``, was stopped in its reroute once route-23
 showed what that legalization does. Pulling the later commits into the
 clone for the ECO of ``f88285d`` also brought the clock-tree change of
 ``622a98d`` and restarted the tree stage; it was stopped within a minute

@@ -105,8 +105,10 @@ Open items, each with its figure in `signoff/pending`:
   the same figures, and -1.508 ns (TNS -52.6 ns) routed and extracted,
   against -2.08 ns and -2.30 ns for route-22 and route-23. The ECO of
   `f88285d` sizes the buffers that its `repair_design` adds for their
-  wires (one `sg13g2_buf_1` drove 246 fF in route-22); it was running on
-  route-24's routed database when these records were written.
+  wires (one `sg13g2_buf_1` drove 246 fF in route-22). On route-24 it
+  routed its patch clean (-0.548 ns in its own session) and then stopped
+  with a C++ exception in the reroute of its first antenna round, so
+  route-24 has no ECO result or sign-off.
 - Hold at the slow corner: -0.063 ns from `tms` into the TAP state register
   (3 endpoints) in route-22, after its ECO read +0.057 ns in its own session.
   Route-20's removal miss into the reset synchroniser is closed by the two
