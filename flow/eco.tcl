@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 read_db $::env(PNR_DIR)/route.odb
-source [file join [file dirname [info script]] antennas.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # Load the slow and fast views
 # The SRAMs are characterised at -55 C for the fast corner, the cells and pads at -40 C.
@@ -134,7 +134,7 @@ foreach pin [get_pins -of_objects $sinks -filter "is_clock"] {
 # Patch only when a path or a clock pin fails
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0} {
   puts "eco: no violation, the database is passed on unchanged"
-  write_db $::env(PNR_DIR)/eco.odb
+  write_db $::env(PNR_DIR)/eco_patch.odb
 } else {
   # Repair slew, capacitance and fanout
   # The resizer sees every scene, so a hold buffer for shift or capture is
@@ -254,132 +254,10 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   }
   utl::info FLW 80 "Rerouting $touched nets of the patch."
 
-  # Guide every unrouted net
-  # A global route of the whole design keeps every detailed wire and guides
-  # only the nets without one, in seconds, not timing-driven, because with
-  # ten scenes loaded the maze router's slack queries ran for over 20
-  # minutes in route-21c. Its guides detour nets around the gcells that the
-  # detailed wires fill: a patch net with pins 31 um apart was guided around
-  # bank B and extracted at 194 fF against 7 fF before. A net whose pins'
-  # box, one gcell wider, clears every macro is therefore guided over that
-  # box on Metal2 to Metal5 instead, which keeps it local. Over a macro the
-  # global route's guides stay, since route-22's reroute with box guides
-  # there shorted 1,052 times to the SRAMs' Metal4 supply pins and the
-  # grid's Metal5 straps.
-  proc guide_unrouted {} {
-    set block [ord::get_db_block]
-    set tech [[ord::get_db] getTech]
-    set grid [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
-    set die [$block getDieArea]
-    set pin_layer [$tech findLayer Metal1]
-    set layers {}
-    foreach name {Metal2 Metal3 Metal4 Metal5} {
-      lappend layers [$tech findLayer $name]
-    }
-    set macros {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getBBox]
-      }
-    }
-    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-    global_route -allow_congestion -critical_nets_percentage 0
-    set guided 0
-    set kept 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getTermCount] < 2} {
-        continue
-      }
-      set boxes {}
-      foreach iterm [$net getITerms] {
-        lappend boxes [$iterm getBBox]
-      }
-      foreach bterm [$net getBTerms] {
-        lappend boxes [$bterm getBBox]
-      }
-      set x_min [$die xMax]
-      set y_min [$die yMax]
-      set x_max [$die xMin]
-      set y_max [$die yMin]
-      foreach box $boxes {
-        set x_min [expr {min($x_min, [$box xMin])}]
-        set y_min [expr {min($y_min, [$box yMin])}]
-        set x_max [expr {max($x_max, [$box xMax])}]
-        set y_max [expr {max($y_max, [$box yMax])}]
-      }
-      set x_min [expr {max([$die xMin], ($x_min / $grid - 1) * $grid)}]
-      set y_min [expr {max([$die yMin], ($y_min / $grid - 1) * $grid)}]
-      set x_max [expr {min([$die xMax], ($x_max / $grid + 2) * $grid)}]
-      set y_max [expr {min([$die yMax], ($y_max / $grid + 2) * $grid)}]
-      set clear 1
-      foreach macro $macros {
-        if {[$macro xMin] < $x_max && [$macro xMax] > $x_min && [$macro yMin] < $y_max && [$macro yMax] > $y_min} {
-          set clear 0
-          break
-        }
-      }
-      if {!$clear} {
-        if {[llength [$net getGuides]] == 0} {
-          utl::error FLW 89 "Net [$net getName] has no guide."
-        }
-        incr kept
-        continue
-      }
-      $net clearGuides
-      foreach box $boxes {
-        set pin_box [odb::new_Rect [expr {[$box xMin] / $grid * $grid}] [expr {[$box yMin] / $grid * $grid}] \
-          [expr {([$box xMax] / $grid + 1) * $grid}] [expr {([$box yMax] / $grid + 1) * $grid}]]
-        set guide [odb::dbGuide_create $net $pin_layer [lindex $layers 0] $pin_box 0]
-        $guide setIsConnectedToTerm 1
-      }
-      foreach layer $layers upper [concat [lrange $layers 1 end] [lindex $layers end]] {
-        odb::dbGuide_create $net $layer $upper [odb::new_Rect $x_min $y_min $x_max $y_max] 0
-      }
-      incr guided
-    }
-    utl::info FLW 86 "Guided $guided unrouted nets by their pins' boxes, $kept over macros by the global route."
-  }
   guide_unrouted
   set end_iteration [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 20}]
 
-  # Hold the clock trunk's wires
-  # The detailed router rips up and reroutes the parts of any net that cross
-  # a region with violations, the trunk's non-default wires too, whatever
-  # their wire type or dont_touch. In route-21c that left clk_trunk_0 and
-  # clk_trunk_3 open at a pin with no violation reported. Each routed net
-  # with a non-default rule is therefore made special for the ECO's routes,
-  # with its shapes copied as special wires that the router keeps as fixed,
-  # and its own wire is attached again before the database is written. Its
-  # guides go, because the router stops on the guides of a net that it does
-  # not route (DRT-0218).
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    set special [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set point [$path_shape cget -point]
-          odb::dbSBox_create $special [$shape getTechVia] [$point x] [$point y] NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    lappend held $net $wire $special
-  }
-  utl::info FLW 87 "Holding [expr {[llength $held] / 3}] clock trunk nets as fixed wires."
+  set held [hold_trunk_nets]
 
   # Route the patch in detail
   # The router can stop on a net that it left open (DRT-0206), which is
@@ -438,27 +316,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
     guide_unrouted
   }
 
-  # Repair antennas on the rerouted nets
-  # The patch's reroute left 52 nets over the ratio in route-12e. The nets
-  # that the diode repair unroutes are guided again by their pins, since
-  # the repair's own guides are marked congested and the detailed router
-  # refuses them (DRT-0352, route-21c).
-  check_antennas
-  for {set round 1} {$round <= 3 && [ant::antenna_violation_count] > 0} {incr round} {
-    repair_antennas_released -iterations 1 -ratio_margin 10
-    guide_unrouted
-    detailed_route -output_drc $::env(PNR_DIR)/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
-    check_antennas
-  }
+  release_trunk_nets $held
+  write_db $::env(PNR_DIR)/eco_patch.odb
 
-  # Attach the trunk's own wires again
-  foreach {net wire special} $held {
-    odb::dbSWire_destroy $special
-    $net clearSpecial
-    $wire attach $net
-  }
-  write_db $::env(PNR_DIR)/eco.odb
-
-  extract_both $::env(PNR_DIR)/eco.odb
+  extract_both $::env(PNR_DIR)/eco_patch.odb
   report_modes after
 }

@@ -123,7 +123,8 @@ CTS_INPUTS := $(PNR_DIR)/dplace.odb flow/cts.tcl flow/macro_rows.tcl $(PNR_LIBS)
 REPAIR_INPUTS := $(PNR_DIR)/cts.odb flow/repair.tcl flow/wire_rc.tcl flow/route_rc.tcl $(MODE_SDCS)
 GROUTE_INPUTS := $(PNR_DIR)/repair.odb flow/global_route.tcl flow/antennas.tcl flow/wire_rc.tcl flow/route_rc.tcl $(PNR_SDC) constraints/common.tcl
 ROUTE_INPUTS := $(PNR_DIR)/groute.odb flow/route.tcl flow/antennas.tcl
-ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/antennas.tcl flow/extract.tcl flow/wire_rc.tcl flow/route_rc.tcl $(MODE_SDCS)
+ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/wire_rc.tcl flow/route_rc.tcl $(MODE_SDCS)
+ECO_ANTENNA_INPUTS := $(PNR_DIR)/eco_patch.odb flow/eco_antennas.tcl flow/eco_route.tcl flow/antennas.tcl
 FINISH_INPUTS := $(PNR_DIR)/eco.odb flow/finish.tcl
 GDS_INPUTS := $(PNR_DIR)/final_stream.gds flow/seal_fill.sh flow/fill.py
 
@@ -137,6 +138,8 @@ $(PNR_DIR)/route.hash: $(PNR_DIR)/groute.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(PNR_DIR)/eco.hash: $(PNR_DIR)/route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
+$(PNR_DIR)/eco_antennas.hash: $(PNR_DIR)/eco_patch.odb FORCE
+	$(call stamp,$(ECO_ANTENNA_INPUTS))
 $(PNR_DIR)/finish.hash: $(PNR_DIR)/eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS))
 $(PNR_DIR)/gds.hash: $(PNR_DIR)/final.odb FORCE
@@ -161,8 +164,19 @@ $(PNR_DIR)/groute.odb: $(PNR_DIR)/groute.hash
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.hash
 	$(call run_stage,route,route.tcl)
 
-$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.hash
+$(PNR_DIR)/eco_patch.odb: $(PNR_DIR)/eco.hash
 	$(call run_stage,eco,eco.tcl)
+
+# Repair the patch's antennas, once more with one thread fewer if the router stops
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco_antennas.hash
+	@echo "pnr: eco_antennas started"
+	@start=$$(date +%s); \
+	$(PNR_RUN) -log $(PNR_DIR)/eco_antennas.log flow/eco_antennas.tcl > $(PNR_DIR)/eco_antennas.out 2>&1 \
+	  || { tail -5 $(PNR_DIR)/eco_antennas.out; echo "pnr: eco_antennas stopped, running it again"; \
+	       $(OPENROAD) -no_init -threads $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )) -exit -log $(PNR_DIR)/eco_antennas_2.log \
+	         flow/eco_antennas.tcl > $(PNR_DIR)/eco_antennas_2.out 2>&1; } \
+	  || { tail -20 $(PNR_DIR)/eco_antennas_2.out; echo "pnr: eco_antennas failed"; exit 1; }; \
+	echo "pnr: eco_antennas finished in $$(( $$(date +%s) - start )) s"
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/finish.hash
 	$(call run_stage,finish,finish.tcl)
