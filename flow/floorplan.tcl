@@ -233,5 +233,31 @@ foreach pair $routing_channels {
     [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
 }
 
+# Keep cells back from the template SRAMs' pin edges
+# Each template SRAM brings about 290 nets out of its pin edge on Metal2. In
+# route-26 the rows just past the halo of superlayer B's template SRAM 1 were
+# the densest of the core (68%), and the global router detoured nets there
+# once repair had added cells (168 um apart, routed at 157 fF). A soft
+# blockage over the next 30 um keeps global placement out of those rows and
+# leaves their tracks to the pin nets. Repair buffers may still go in.
+set pin_band_dbu [expr {round(30.0 * $dbu)}]
+foreach label {TPL_A0 TPL_A1 TPL_B0 TPL_B1} {
+  set macro [find_macro [lindex $macro_table [expr {[lsearch -exact $macro_table $label] + 1}]]]
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    set y1 [expr {[$box yMin] - $halo_dbu}]
+    set y0 [expr {$y1 - $pin_band_dbu}]
+  } else {
+    set y0 [expr {[$box yMax] + $halo_dbu}]
+    set y1 [expr {$y0 + $pin_band_dbu}]
+  }
+  set x0 [expr {max([$core xMin], [$box xMin] - $halo_dbu)}]
+  set x1 [expr {min([$core xMax], [$box xMax] + $halo_dbu)}]
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  utl::info FLW 13 [format "Pin band of %s kept for routing: %.1f to %.1f um" $label \
+    [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
 report_design_area
 write_db $::env(PNR_DIR)/floorplan.odb

@@ -107,9 +107,53 @@ report_modes before
 # in route-15.
 repair_design -slew_margin 20 -cap_margin 20
 
-# Repair setup, then hold at both corners
+# Repair setup
 # The setup margin covers part of the loss from placement estimates to routed wires.
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10
+
+# Take out chains of rebuffer cells and repair setup again
+# With every scene loaded, the repair strings sg13g2_buf_1 rebuffer cells in
+# series. In route-26 one chain of eight added 1.2 ns to the worst path of
+# bank B, and 68 cells stood in chains of three or more. Removed and
+# repaired again, the stage went from -0.149 ns to +0.104 ns.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set driver [$input_net getFirstOutput]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] && [$input_net getITermCount] == 2} {
+    continue
+  }
+  set chain [list [$inst getName]]
+  set cell $inst
+  while {1} {
+    set output_net [[$cell findITerm X] getNet]
+    set next ""
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "" || [$output_net getITermCount] != 2} {
+      break
+    }
+    set cell $next
+    lappend chain [$cell getName]
+  }
+  if {[llength $chain] >= 3} {
+    lappend chained {*}$chain
+  }
+}
+utl::info FLW 101 "Removing [llength $chained] rebuffer cells that stand in chains of three or more."
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10
+}
+
+# Repair hold at both corners
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.0 -max_buffer_percent 10
 
 # Legalize the new cells
