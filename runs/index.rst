@@ -254,6 +254,24 @@ Area is the standard-cell area of the last database.
      - 0
      - not reached
      - not measured
+   * - route-26
+     - ``2e8120f``, clean checkout on a new machine, ECO of ``4793e36``
+     - sign-off (SIGNOFF FAIL)
+     - -0.899 (sign-off; -1.661 extracted before the ECO)
+     - -5.95
+     - +0.036 (fast corner)
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - 1.58
+   * - route-27
+     - ``f580d34``, pin bands and rebuffer chains, route-26's synthesis
+     - ECO (-0.638 extracted after it)
+     - -0.995 (extracted before the ECO; -0.99 on the global routes)
+     - -14.2
+     - -0.146 (extracted before the ECO)
+     - 0
+     - 0 after detailed route
+     - not measured
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
@@ -333,3 +351,5 @@ Records:
    route_23
    route_24
    route_25
+   route_26
+   route_27
