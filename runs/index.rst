@@ -265,13 +265,13 @@ Area is the standard-cell area of the last database.
      - 1.58
    * - route-27
      - ``f580d34``, pin bands and rebuffer chains, route-26's synthesis
-     - ECO (-0.638 extracted after it)
-     - -0.995 (extracted before the ECO; -0.99 on the global routes)
-     - -14.2
-     - -0.146 (extracted before the ECO)
+     - sign-off (SIGNOFF FAIL)
+     - -0.636 (sign-off; -0.995 extracted before the ECO)
+     - -4.0
+     - +0.043 (fast corner)
      - 0
-     - 0 after detailed route
-     - not measured
+     - 0 (sign-off DRC and LVS pass)
+     - 1.59
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for

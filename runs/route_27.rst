@@ -127,6 +127,64 @@ Func at the slow corner, extracted:
 The ECO inserted 49 buffers for slew, capacitance and fanout, resized 220
 cells, added 24 hold buffers and upsized five clock drivers.
 
+Sign-off
+--------
+
+The antenna stage repaired the patch's antennas in one round. Finish, fill,
+GDS and the views followed, and ``make signoff THREADS=7`` gives SIGNOFF
+FAIL with 27 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - DRC, LVS, routing, antennas, clocks, grid, IR drop, power,
+       crossings, equivalence
+     - pass; the clock pin slew that failed route-26 passes here
+   * - slack
+     - open: setup -0.636 ns in func, bist and tap at the slow corner (24
+       of 12,469 endpoints, TNS -4.0 ns), bank B's ``group_skip[11]`` into
+       tile 10's ``stage1_ok[3]``; hold passes in every mode and corner
+       (+0.043 ns at the fast corner); shift and capture +4.62 ns
+   * - electrical
+     - open: ``A_DIN[55]`` of superlayer B's template SRAM 0 at 0.598 ns
+       against 0.595 ns, and ``A_DOUT[1]`` of the low window SRAM at
+       65.4 fF against 64 fF, at the slow corner
+   * - record
+     - fail until ``runs/signoff.csv`` took this run's figures
+
+Against route-26 the pin bands took the template SRAM pins from seven slew
+misses (up to 1.121 ns) and two capacitance misses (up to 155 fF) to the
+one slew item 3 ps over.
+
+The project's own checks on the same database all pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report
+     - pass at every corner: slow corner ``clk`` insertion 2.818 to
+       3.252 ns (skew 0.434 ns), 0.576 ns with ``tck``; typical 0.402 ns;
+       fast 0.285 ns
+   * - scan shift
+     - pass, all 8 chains on the final netlist
+   * - gate-level BIST with TAP readout
+     - pass, IDCODE ``15a4d0ff``
+   * - hold-buffer area
+     - pass, 0.28% of cell area
+   * - IR drop at 1.25 times the higher power
+     - pass: func VDD 13.3 mV and VSS 13.0 mV, shift VDD 13.2 mV and VSS
+       13.3 mV, against 24 mV
+   * - four-state simulation
+     - pass
+
+Not run here: ``make signoff`` from a clean checkout of ``f580d34``. The
+run took route-26's synthesis, whose inputs hash the same, and was started
+as ``make groute``, ``make route`` and ``make signoff`` in turn.
+
 Tile fences, not run to a result
 --------------------------------
 

@@ -10,7 +10,7 @@ that completed it. The chip is built in IHP SG13G2 at 120 MHz as one flat
 block, `sandpiper`, with its pad ring (92 pads), ten SRAM macros, full scan in
 eight chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final layout of run route-22: pads, SRAMs, cells by unit and the grid](runs/layout.png)
+![Final layout of run route-27: pads, SRAMs, cells by unit and the grid](runs/layout.png)
 
 The design is **not signed off**. Release 1.0 is run route-20, a `make
 signoff` from a clean checkout of commit `7c6f2a2` in 186 minutes:
@@ -28,39 +28,41 @@ that records route-20. `signoff run --release` was not run, since it fails
 on any open item. The RTL is frozen at commit `a69c770`, after one batch that registers
 the arbiter's wire compare and the pairing unit's sort key ([runs/index.rst](runs/index.rst)).
 
-The latest sign-off is route-22 ([runs/route_22.rst](runs/route_22.rst)),
-on the frozen RTL, resumed stage by stage rather than from a clean
-checkout. It passes 26 checks, DRC, LVS, routing, antennas, clocks and IR
-drop among them, and the project's scan shift, gate-level BIST, hold-area,
-IR-drop and four-state checks. It fails setup (-1.285 ns), hold (-0.063 ns
-from `tms`), slew and capacitance into template SRAM 1 of superlayer B,
-and the project's clock report (skew 0.611 ns against 0.6 ns).
-`runs/signoff.csv` holds its figures.
+The latest sign-off is route-27 ([runs/route_27.rst](runs/route_27.rst)),
+on the frozen RTL at commit `f580d34`, every layout stage rebuilt in a
+clone with route-26's synthesis of the same inputs. It passes 27 checks,
+DRC, LVS, routing, antennas, clocks and IR drop among them, and the
+project's clock report, scan shift, gate-level BIST, hold-area, IR-drop and
+four-state checks. It fails setup in func, bist and tap at the slow corner
+(-0.636 ns, 24 endpoints), and one slew (3 ps over) and one capacitance
+item (1.4 fF over) on SRAM pins. Route-26 ([runs/route_26.rst](runs/route_26.rst)),
+a `make signoff` from a clean checkout of `2e8120f`, read -0.899 ns.
+`runs/signoff.csv` holds route-27's figures.
 
 ## Targets and results
 
 Each row names the run that its figure comes from. Runs are listed in
-[runs/index.rst](runs/index.rst), and `runs/signoff.csv` holds route-22's
+[runs/index.rst](runs/index.rst), and `runs/signoff.csv` holds route-27's
 sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -1.285 ns, 148 endpoints, TNS -77.5 ns (fails) | route-22 |
-| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.31 ns | route-22 |
-| Hold, slow and fast corners | closed in every mode | -0.063 ns at the slow corner from `tms` into the TAP state register, 3 endpoints (fails); fast corner +0.041 ns | route-22 |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -0.636 ns, 24 endpoints, TNS -4.0 ns (fails) | route-27 |
+| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.62 ns | route-27 |
+| Hold, slow and fast corners | closed in every mode | closed, worst +0.043 ns at the fast corner | route-27 |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
 | Instances | about 32,000 (estimate) | 71,620 logic cells, 9,672 flops, 98,087 placed cells | route-20, CELLS_PER_SL = 12 |
 | Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 60.8% once routed | route-12e, route-20 |
 | Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-20 |
-| Scan chains | 8, lengths within 1% | 8 chains of 1,244 cells, 703 lockup latches, stitched by clock branch | route-22 |
-| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-22 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 2.76 to 3.37 ns, skew 0.611 ns (fails); typical 0.459 ns; fast 0.369 ns | route-22 |
-| Hold buffers | under 8% of cell area | 0.34% | route-22 |
-| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-22 |
-| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 14.8 mV, VSS 14.1 mV; shift map VDD 16.2 mV, VSS 13.9 mV; against 24 mV; sign-off `ir` passes | route-22 |
-| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-22 |
-| DRC and LVS | clean with seal ring and fill | both clean | route-22 |
+| Scan chains | 8, lengths within 1% | 8 chains of 1,244 cells, 785 lockup latches, stitched by clock branch | route-27 |
+| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-27 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 2.82 to 3.25 ns, skew 0.434 ns (0.576 ns with `tck`); typical 0.402 ns; fast 0.285 ns | route-27 |
+| Hold buffers | under 8% of cell area | 0.28% | route-27 |
+| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-27 |
+| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 13.3 mV, VSS 13.0 mV; shift map VDD 13.2 mV, VSS 13.3 mV; against 24 mV; sign-off `ir` passes | route-27 |
+| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-27 |
+| DRC and LVS | clean with seal ring and fill | both clean | route-27 |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
 set the number of match cells per superlayer to 12, the lowest allowed, and
@@ -85,47 +87,40 @@ hand-off views are built and read back by `make signoff`, and `doc/` holds
 the pinout, the chain description, the production test and BIST
 description with tester tables, and the integration notes, generated from
 route-20. CI passes 8 of 8: in 19 minutes alone on this machine, and in
-41 minutes at `c410477` beside three flow runs. No ATPG tool is installed here, so no stuck-at pattern set or
+26 minutes at `f580d34` beside two flow runs. No ATPG tool is installed here, so no stuck-at pattern set or
 fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Setup in func, bist and tap: -1.285 ns at sign-off in route-22 (148
-  endpoints, TNS -77.5 ns), after -1.69 ns in route-20 and -1.37 ns in
-  route-15. Route-22 read -0.75 ns at global routing and -2.08 ns once
-  routed and extracted, and route-23 ([runs/route_23.rst](runs/route_23.rst))
-  -0.54 ns and -2.30 ns. The worst paths lie inside bank B: single-strength
-  gates drive long wires, and the launching register is clocked up to
-  0.5 ns after the capturing one. Most of the gap between global routing
-  and extraction came from the estimate: the platform's layer figures give
-  Metal5 half the capacitance that sign-off extracts. Route-24
-  ([runs/route_24.rst](runs/route_24.rst)) repairs on layer RC fitted to
-  sign-off's extraction (`d9f14d4`) and reads -1.06 ns (TNS -40.6 ns) at
-  global routing, where route-23's routes read -1.62 ns (TNS -81.6 ns) on
-  the same figures, and -1.508 ns (TNS -52.6 ns) routed and extracted,
-  against -2.08 ns and -2.30 ns for route-22 and route-23. The ECO of
-  `f88285d` sizes the buffers that its `repair_design` adds for their
-  wires (one `sg13g2_buf_1` drove 246 fF in route-22). On route-24 it
-  routed its patch clean (-0.548 ns in its own session) and then stopped
-  with a C++ exception in the reroute of its first antenna round, so
-  route-24 has no ECO result or sign-off.
-- Hold at the slow corner: -0.063 ns from `tms` into the TAP state register
-  (3 endpoints) in route-22, after its ECO read +0.057 ns in its own session.
-  Route-20's removal miss into the reset synchroniser is closed by the two
-  delay cells of `9b35653`.
-- Slew into template SRAM 1 of superlayer B (2.37 ns against 0.595 ns) and
-  four BIST data pins of its SRAM 0, and capacitance on one of its data
-  outputs (116 fF against 64 fF) and on two ECO buffers, in route-22: the
-  same long nets as the setup item.
-- Clock skew in the project's clock report: 0.662 ns at the slow corner
-  against 0.6 ns in route-22, once the report scaled the extracted
-  capacitance to the corner as sign-off does (`feedcee`; 0.611 ns before).
-  The north branches arrive 0.25 to 0.35 ns after the south ones, where
-  the global-route estimate has them balanced, because one trunk-end buffer
-  drove all eight branch entries. Route-25
-  ([runs/route_25.rst](runs/route_25.rst)) gives each entry its own driver
-  (`622a98d`); it was in detailed routing when these records were written.
-  Sign-off's clock checks pass.
+- Setup in func, bist and tap: -0.636 ns at sign-off in route-27 (24
+  endpoints, TNS -4.0 ns), after -0.899 ns in route-26, -1.285 ns in
+  route-22 and -1.69 ns in route-20. The misses are deep compare paths in
+  bank B's tiles, from the slot and group registers to the stage-1
+  registers, about 30 stages of cells that the library has in one size
+  only. Route-26 ([runs/route_26.rst](runs/route_26.rst)) showed where the
+  slack went: the repair at global routing reached -0.42 ns and lost
+  1.15 ns when its nets were rerouted through the rows below superlayer
+  B's template SRAMs, the densest of the core. Route-27 keeps global
+  placement out of 30 um past each template SRAM's halo and removes the
+  rebuffer chains that the repair left (`f580d34`), which took the global
+  routes from -1.57 ns to -0.99 ns and the routed database from -1.661 ns
+  to -0.995 ns before the ECO. The layer RC fitted in `d9f14d4` holds: the
+  routed database reads within 0.1 ns of the global routes, and the ECO's
+  own session within 0.14 ns of the extraction after it. A fence for each
+  tile, to keep each tile's compare cell beside its slot registers, stopped
+  in global placement because the placer counts every soft blockage in
+  every region ([runs/route_27.rst](runs/route_27.rst)).
+- One slew item (0.598 ns against 0.595 ns on a template SRAM data input)
+  and one capacitance item (65.4 fF against 64 fF on a window SRAM output)
+  in route-27. Route-26, without the pin bands, had seven template SRAM
+  pins at up to 1.121 ns and two data outputs at up to 155 fF.
+
+Closed in this round: hold in every mode (route-26 and route-27; the `tms`
+miss of route-22 is gone), and the clock report's skew (0.434 ns at the
+slow corner in route-27, 0.358 ns in route-26, against 0.662 ns in route-22),
+by the separate branch drivers of `622a98d`. The ECO's antenna rounds now
+run as a stage of their own from the saved patch (`4793e36`), and did so
+cleanly in both runs.
 
 ## Using the repository
 
