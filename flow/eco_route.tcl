@@ -1,4 +1,4 @@
-# Routing helpers for the ECO stages
+# Routing procedures shared by the ECO stages
 
 # Guide every unrouted net
 # A global route of the whole design keeps every detailed wire and guides

@@ -20,7 +20,7 @@ paths after it lie in the rows just below the halo of superlayer B's
 template SRAM 1, the densest rows of the core (68% of a 2,000 um row
 between y = 2,100 and 2,200 um). There the global router took short nets
 far around, for example 40 to 157 fF on nets whose pins are 168 um apart.
-See ``route_26.rst`` for the paths.
+The paths are in the route-26 record, under "Where the slack goes".
 
 Placement
 ---------
