@@ -71,13 +71,17 @@ Units
      - 12 tiles in a row along the template SRAM pins. The template row is
        registered at the SRAM and again inside the bank, in one copy for
        each group of three adjacent tiles, so that every compare starts
-       from a register beside its tiles. The copies load on the same
-       enable in the same cycle and add no latency.
+       from a register beside its tiles. The new hit's origin and the
+       tolerance have one copy for each such group, and the layer skip one
+       for each tile. The copies load on the same enable in the same cycle
+       and add no latency.
    * - ``match_tile``
      - 2 x 12
      - The hit store slice of three wire groups (4 layers, 3 wires, and the
        first wire of the next tile shared) and one ``match_cell``. Entries
-       are cleared in groups of four origins, at ages 20 to 26.
+       are cleared in groups of four origins, at ages 20 to 26. Five equal
+       slot rings select the group: one for the tile's control and one each
+       for the two sides' valid and origin fields and drift fields.
    * - ``match_cell``
      - 2 x 12
      - One wire group per cycle, three per crossing. Tests the group

@@ -1,7 +1,8 @@
 // Hit alignment buffer
 
 module align_buffer #(
-  parameter int CELLS_PER_SL = sandpiper_pkg::CELLS_PER_SL
+  parameter int CELLS_PER_SL = sandpiper_pkg::CELLS_PER_SL,
+  parameter int COPIES = (CELLS_PER_SL + sandpiper_pkg::GROUP_TILES - 1) / sandpiper_pkg::GROUP_TILES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,7 +25,8 @@ module align_buffer #(
   output logic        new_valid,
   output logic [1:0]  new_layer,
   output logic [6:0]  new_wire,
-  output logic [4:0]  new_origin
+  output logic [4:0]  new_origin,
+  output logic [COPIES-1:0][4:0] new_origin_group
 );
 
   localparam int GROUPS = 3 * CELLS_PER_SL;
@@ -79,6 +81,21 @@ module align_buffer #(
       new_layer <= hit_layer;
       new_wire <= hit_wire;
       new_origin <= hit_origin;
+    end
+  end
+
+  // Load one copy of the new hit's origin for each group of tiles
+  // A single register reached all twelve tiles of the bank in the cycle of the
+  // origin compare, through about 1.8 ns of fanout buffers at the slow corner.
+  // The keep attribute stops synthesis from merging the equal copies.
+  for (genvar g = 0; g < COPIES; g++) begin : g_origin_copy
+    (* keep *)
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        new_origin_group[g] <= '0;
+      end else begin
+        new_origin_group[g] <= hit_origin;
+      end
     end
   end
 

@@ -1,6 +1,9 @@
 // Configuration decoder
 
-module cfg_decoder (
+module cfg_decoder #(
+  // Copies of the tolerance, one for each group of tiles in both banks
+  parameter int TOLERANCE_COPIES = 2 * ((sandpiper_pkg::CELLS_PER_SL + sandpiper_pkg::GROUP_TILES - 1) / sandpiper_pkg::GROUP_TILES)
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -22,7 +25,7 @@ module cfg_decoder (
 
   // registers
   output logic         run,
-  output logic [2:0]   tolerance,
+  output logic [TOLERANCE_COPIES-1:0][2:0] tolerance,
   output logic [7:0]   pair_position_tol,
   output logic [3:0]   pair_slope_tol,
   output logic [3:0]   nc_lag,
@@ -159,14 +162,15 @@ module cfg_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run               <= 1'b0;
-      tolerance         <= 3'd2;
       pair_position_tol <= 8'd4;
       pair_slope_tol    <= 4'd2;
       nc_lag            <= 4'd0;
     end else if (last_word && (target == TARGET_REGISTER)) begin
       unique case (address[3:0])
         4'd0: run <= nc_word[0] && !bist_busy;
-        4'd1: tolerance <= nc_word[2:0];
+        4'd1: begin
+          // The tolerance copies load in a block of their own, below
+        end
         4'd2: begin
           pair_position_tol <= nc_word[7:0];
           pair_slope_tol    <= nc_word[11:8];
@@ -175,6 +179,20 @@ module cfg_decoder (
         default: begin
         end
       endcase
+    end
+  end
+
+  // Load one copy of the tolerance for each group of tiles
+  // A single register reached all 24 tiles of both banks in the cycle of the
+  // compare. The keep attribute stops synthesis from merging the equal copies.
+  for (genvar g = 0; g < TOLERANCE_COPIES; g++) begin : g_tolerance
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tolerance[g] <= 3'd2;
+      end else if (last_word && (target == TARGET_REGISTER) && (address[3:0] == 4'd1)) begin
+        tolerance[g] <= nc_word[2:0];
+      end
     end
   end
 

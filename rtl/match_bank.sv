@@ -1,7 +1,9 @@
 // Match bank
 
 module match_bank #(
-  parameter int CELLS_PER_SL = sandpiper_pkg::CELLS_PER_SL
+  parameter int CELLS_PER_SL = sandpiper_pkg::CELLS_PER_SL,
+  // Each group of adjacent tiles compares against its own copy of the row
+  parameter int GROUPS = (CELLS_PER_SL + sandpiper_pkg::GROUP_TILES - 1) / sandpiper_pkg::GROUP_TILES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,7 +25,8 @@ module match_bank #(
   input  logic [1:0]   new_layer,
   input  logic [6:0]   new_wire,
   input  logic [4:0]   new_origin,
-  input  logic [2:0]   tolerance,
+  input  logic [GROUPS-1:0][4:0] new_origin_group,
+  input  logic [GROUPS-1:0][2:0] tolerance,
 
   output logic         cand_valid,
   output logic [7:0]   cand_position,
@@ -41,9 +44,7 @@ module match_bank #(
   // scan of hit crossing h runs in crossing h + 2.
   localparam logic [4:0] EXPIRE_OFFSET = 5'(-(sandpiper_pkg::KEEP_CROSSINGS + 4 + 2));
 
-  // Each group of three adjacent tiles compares against its own copy of the row
-  localparam int GROUP_TILES = 3;
-  localparam int GROUPS = (CELLS_PER_SL + GROUP_TILES - 1) / GROUP_TILES;
+  localparam int GROUP_TILES = sandpiper_pkg::GROUP_TILES;
 
   logic         template_clk;
   logic         late_clk;
@@ -56,6 +57,7 @@ module match_bank #(
   logic [GROUPS-1:0][2:0]  group_skip;
   logic [GROUPS-1:0][11:0] group_tpl_select;
   logic [GROUPS-1:0][3:0]  group_new_select;
+  logic [CELLS_PER_SL-1:0][2:0] tile_skip;
   logic [15:0]  slope;
   logic [3:0]   position_bit;
   logic [15:0]  select;
@@ -144,6 +146,21 @@ module match_bank #(
       assign group_new_select[g][t] = group_select[g][4*t + new_layer];
       for (genvar j = 0; j < 3; j++) begin : g_layer
         assign group_tpl_select[g][3*t + j] = group_skip[g][j] ? group_select[g][4*t + j + 1] : group_select[g][4*t + j];
+      end
+    end
+  end
+
+  // Load every tile's copy of the layer skip on the same enable
+  // Each skip bit selects 24 stored fields in every tile of its group. From
+  // one register per group, the selects sat behind about 1 ns of fanout
+  // buffers at the slow corner on the worst compare path of route-27.
+  for (genvar i = 0; i < CELLS_PER_SL; i++) begin : g_tile_skip
+    (* keep *)
+    always_ff @(posedge template_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tile_skip[i] <= '0;
+      end else begin
+        tile_skip[i] <= layer_skip_in;
       end
     end
   end
@@ -248,11 +265,11 @@ module match_bank #(
       .tpl_expected     (group_expected[i / GROUP_TILES]),
       .tpl_select       (group_tpl_select[i / GROUP_TILES]),
       .tpl_new_select   (group_new_select[i / GROUP_TILES]),
-      .layer_skip       (group_skip[i / GROUP_TILES]),
+      .layer_skip       (tile_skip[i]),
       .new_valid        (new_valid),
       .new_wire         (new_wire),
-      .new_origin       (new_origin),
-      .tolerance        (tolerance),
+      .new_origin       (new_origin_group[i / GROUP_TILES]),
+      .tolerance        (tolerance[i / GROUP_TILES]),
       .out_slope        (out_slope),
       .out_position_bit (out_position_bit),
       .out_select       (out_select),

@@ -49,6 +49,12 @@ module match_tile #(
 
   localparam logic [6:0] FIRST_WIRE = 7'(3 * INDEX);
 
+  // Copies of the slot ring
+  localparam int RINGS = 5;
+  localparam int RING_CONTROL = 0;
+  localparam int RING_ORIGIN = 1;
+  localparam int RING_DRIFT = 3;
+
   logic [2:0][3:0] valid;
   logic [2:0][3:0][4:0] origin;
   logic [2:0][3:0][5:0] drift;
@@ -66,17 +72,28 @@ module match_tile #(
   logic [1:0] hit_at;
   logic [6:0] out_group;
   logic [2:0] slot;
+  logic [RINGS-1:0][2:0] ring;
 
   // Keep a slot ring in the tile, so that the group select fans out locally
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot <= '0;
-    end else if (slot_free) begin
-      slot <= {slot[1], slot[0], slot[2]};
-    end else begin
-      slot <= slot_next;
+  // Each slot bit selects 96 stored fields. From one ring they sat behind about
+  // 1.1 ns of fanout buffers at the slow corner in route-27, so the tile keeps
+  // five equal rings: one for its own control and one for each side's valid
+  // and origin fields and each side's drift fields. The keep attribute stops
+  // synthesis from merging them.
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring[r] <= '0;
+      end else if (slot_free) begin
+        ring[r] <= {ring[r][1], ring[r][0], ring[r][2]};
+      end else begin
+        ring[r] <= slot_next;
+      end
     end
   end
+
+  assign slot = ring[RING_CONTROL];
 
   // Store entries, one per layer and wire
   for (genvar w = 0; w < 3; w++) begin : g_wire
@@ -125,12 +142,25 @@ module match_tile #(
   assign first_drift = drift[0];
 
   // Select the group of this slot, wires g and g + 1
-  assign group_valid[0] = (slot[0] ? valid[0] : 4'd0) | (slot[1] ? valid[1] : 4'd0) | (slot[2] ? valid[2] : 4'd0);
-  assign group_origin[0] = (slot[0] ? origin[0] : 20'd0) | (slot[1] ? origin[1] : 20'd0) | (slot[2] ? origin[2] : 20'd0);
-  assign group_drift[0] = (slot[0] ? drift[0] : 24'd0) | (slot[1] ? drift[1] : 24'd0) | (slot[2] ? drift[2] : 24'd0);
-  assign group_valid[1] = (slot[0] ? valid[1] : 4'd0) | (slot[1] ? valid[2] : 4'd0) | (slot[2] ? next_valid : 4'd0);
-  assign group_origin[1] = (slot[0] ? origin[1] : 20'd0) | (slot[1] ? origin[2] : 20'd0) | (slot[2] ? next_origin : 20'd0);
-  assign group_drift[1] = (slot[0] ? drift[1] : 24'd0) | (slot[1] ? drift[2] : 24'd0) | (slot[2] ? next_drift : 24'd0);
+  // Side c takes its valid and origin fields from ring RING_ORIGIN + c and its
+  // drift fields from ring RING_DRIFT + c.
+  for (genvar c = 0; c < 2; c++) begin : g_group
+    logic [2:0] so;
+    logic [2:0] sd;
+    logic [2:0][3:0]  side_valid;
+    logic [2:0][19:0] side_origin;
+    logic [2:0][23:0] side_drift;
+
+    assign so = ring[RING_ORIGIN + c];
+    assign sd = ring[RING_DRIFT + c];
+    assign side_valid = (c == 0) ? {valid[2], valid[1], valid[0]} : {next_valid, valid[2], valid[1]};
+    assign side_origin = (c == 0) ? {origin[2], origin[1], origin[0]} : {next_origin, origin[2], origin[1]};
+    assign side_drift = (c == 0) ? {drift[2], drift[1], drift[0]} : {next_drift, drift[2], drift[1]};
+
+    assign group_valid[c] = (so[0] ? side_valid[0] : 4'd0) | (so[1] ? side_valid[1] : 4'd0) | (so[2] ? side_valid[2] : 4'd0);
+    assign group_origin[c] = (so[0] ? side_origin[0] : 20'd0) | (so[1] ? side_origin[1] : 20'd0) | (so[2] ? side_origin[2] : 20'd0);
+    assign group_drift[c] = (sd[0] ? side_drift[0] : 24'd0) | (sd[1] ? side_drift[1] : 24'd0) | (sd[2] ? side_drift[2] : 24'd0);
+  end
 
   // Pass on the three layers other than the new hit's
   for (genvar c = 0; c < 2; c++) begin : g_side

@@ -20,6 +20,9 @@ module sandpiper_core #(
   input  logic        scan_en
 );
 
+  // Groups of adjacent tiles in a bank, each with its own copy of the compared fields
+  localparam int GROUPS = (CELLS_PER_SL + sandpiper_pkg::GROUP_TILES - 1) / sandpiper_pkg::GROUP_TILES;
+
   // Reset and crossing timing
   logic       core_rst_n;
   logic [1:0] phase;
@@ -38,7 +41,7 @@ module sandpiper_core #(
   logic [15:0]  win_low;
   logic [15:0]  win_high;
   logic         run;
-  logic [2:0]   tolerance;
+  logic [1:0][GROUPS-1:0][2:0] tolerance;
   logic [7:0]   pair_position_tol;
   logic [3:0]   pair_slope_tol;
   logic [3:0]   nc_lag;
@@ -59,6 +62,7 @@ module sandpiper_core #(
   logic [1:0]   new_layer_a;
   logic [6:0]   new_wire_a;
   logic [4:0]   new_origin_a;
+  logic [GROUPS-1:0][4:0] new_origin_group_a;
   logic         cand_valid_a;
   logic [7:0]   cand_position_a;
   logic [3:0]   cand_slope_a;
@@ -87,6 +91,7 @@ module sandpiper_core #(
   logic [1:0]   new_layer_b;
   logic [6:0]   new_wire_b;
   logic [4:0]   new_origin_b;
+  logic [GROUPS-1:0][4:0] new_origin_group_b;
   logic         cand_valid_b;
   logic [7:0]   cand_position_b;
   logic [3:0]   cand_slope_b;
@@ -173,7 +178,9 @@ module sandpiper_core #(
   );
 
   // Decode configuration packets and next-chamber segments
-  cfg_decoder u_cfg (
+  cfg_decoder #(
+    .TOLERANCE_COPIES (2 * GROUPS)
+  ) u_cfg (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -200,26 +207,28 @@ module sandpiper_core #(
 
   // Superlayer A: capture, templates, match and arbitration
   align_buffer #(
-    .CELLS_PER_SL (CELLS_PER_SL)
+    .CELLS_PER_SL (CELLS_PER_SL),
+    .COPIES       (GROUPS)
   ) u_align_a (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .crossing     (crossing[4:0]),
-    .capture      (capture),
-    .run          (run),
-    .hit          (hit_a),
-    .tpl_fetch    (tpl_fetch_a),
-    .tpl_row      (tpl_row_a),
-    .store_write  (store_write_a),
-    .store_layer  (store_layer_a),
-    .store_wire   (store_wire_a),
-    .store_origin (store_origin_a),
-    .store_drift  (store_drift_a),
-    .new_valid    (new_valid_a),
-    .new_layer    (new_layer_a),
-    .new_wire     (new_wire_a),
-    .new_origin   (new_origin_a)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .crossing         (crossing[4:0]),
+    .capture          (capture),
+    .run              (run),
+    .hit              (hit_a),
+    .tpl_fetch        (tpl_fetch_a),
+    .tpl_row          (tpl_row_a),
+    .store_write      (store_write_a),
+    .store_layer      (store_layer_a),
+    .store_wire       (store_wire_a),
+    .store_origin     (store_origin_a),
+    .store_drift      (store_drift_a),
+    .new_valid        (new_valid_a),
+    .new_layer        (new_layer_a),
+    .new_wire         (new_wire_a),
+    .new_origin       (new_origin_a),
+    .new_origin_group (new_origin_group_a)
   );
 
   template_store u_templates_a (
@@ -245,30 +254,31 @@ module sandpiper_core #(
   match_bank #(
     .CELLS_PER_SL (CELLS_PER_SL)
   ) u_bank_a (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .phase         (phase),
-    .crossing      (crossing[4:0]),
-    .capture       (capture),
-    .store_write   (store_write_a),
-    .store_layer   (store_layer_a),
-    .store_wire    (store_wire_a),
-    .store_origin  (store_origin_a),
-    .store_drift   (store_drift_a),
-    .tpl_data      (tpl_data_a),
-    .new_valid     (new_valid_a),
-    .new_layer     (new_layer_a),
-    .new_wire      (new_wire_a),
-    .new_origin    (new_origin_a),
-    .tolerance     (tolerance),
-    .cand_valid    (cand_valid_a),
-    .cand_position (cand_position_a),
-    .cand_slope    (cand_slope_a),
-    .cand_residual (cand_residual_a),
-    .cand_quality  (cand_quality_a),
-    .cand_origin   (cand_origin_a),
-    .cand_wires    (cand_wires_a)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .phase            (phase),
+    .crossing         (crossing[4:0]),
+    .capture          (capture),
+    .store_write      (store_write_a),
+    .store_layer      (store_layer_a),
+    .store_wire       (store_wire_a),
+    .store_origin     (store_origin_a),
+    .store_drift      (store_drift_a),
+    .tpl_data         (tpl_data_a),
+    .new_valid        (new_valid_a),
+    .new_layer        (new_layer_a),
+    .new_wire         (new_wire_a),
+    .new_origin       (new_origin_a),
+    .new_origin_group (new_origin_group_a),
+    .tolerance        (tolerance[0]),
+    .cand_valid       (cand_valid_a),
+    .cand_position    (cand_position_a),
+    .cand_slope       (cand_slope_a),
+    .cand_residual    (cand_residual_a),
+    .cand_quality     (cand_quality_a),
+    .cand_origin      (cand_origin_a),
+    .cand_wires       (cand_wires_a)
   );
 
   wire_arbiter u_arbiter_a (
@@ -295,26 +305,28 @@ module sandpiper_core #(
 
   // Superlayer B: capture, templates, match and arbitration
   align_buffer #(
-    .CELLS_PER_SL (CELLS_PER_SL)
+    .CELLS_PER_SL (CELLS_PER_SL),
+    .COPIES       (GROUPS)
   ) u_align_b (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .crossing     (crossing[4:0]),
-    .capture      (capture),
-    .run          (run),
-    .hit          (hit_b),
-    .tpl_fetch    (tpl_fetch_b),
-    .tpl_row      (tpl_row_b),
-    .store_write  (store_write_b),
-    .store_layer  (store_layer_b),
-    .store_wire   (store_wire_b),
-    .store_origin (store_origin_b),
-    .store_drift  (store_drift_b),
-    .new_valid    (new_valid_b),
-    .new_layer    (new_layer_b),
-    .new_wire     (new_wire_b),
-    .new_origin   (new_origin_b)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .crossing         (crossing[4:0]),
+    .capture          (capture),
+    .run              (run),
+    .hit              (hit_b),
+    .tpl_fetch        (tpl_fetch_b),
+    .tpl_row          (tpl_row_b),
+    .store_write      (store_write_b),
+    .store_layer      (store_layer_b),
+    .store_wire       (store_wire_b),
+    .store_origin     (store_origin_b),
+    .store_drift      (store_drift_b),
+    .new_valid        (new_valid_b),
+    .new_layer        (new_layer_b),
+    .new_wire         (new_wire_b),
+    .new_origin       (new_origin_b),
+    .new_origin_group (new_origin_group_b)
   );
 
   template_store u_templates_b (
@@ -340,30 +352,31 @@ module sandpiper_core #(
   match_bank #(
     .CELLS_PER_SL (CELLS_PER_SL)
   ) u_bank_b (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .phase         (phase),
-    .crossing      (crossing[4:0]),
-    .capture       (capture),
-    .store_write   (store_write_b),
-    .store_layer   (store_layer_b),
-    .store_wire    (store_wire_b),
-    .store_origin  (store_origin_b),
-    .store_drift   (store_drift_b),
-    .tpl_data      (tpl_data_b),
-    .new_valid     (new_valid_b),
-    .new_layer     (new_layer_b),
-    .new_wire      (new_wire_b),
-    .new_origin    (new_origin_b),
-    .tolerance     (tolerance),
-    .cand_valid    (cand_valid_b),
-    .cand_position (cand_position_b),
-    .cand_slope    (cand_slope_b),
-    .cand_residual (cand_residual_b),
-    .cand_quality  (cand_quality_b),
-    .cand_origin   (cand_origin_b),
-    .cand_wires    (cand_wires_b)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .phase            (phase),
+    .crossing         (crossing[4:0]),
+    .capture          (capture),
+    .store_write      (store_write_b),
+    .store_layer      (store_layer_b),
+    .store_wire       (store_wire_b),
+    .store_origin     (store_origin_b),
+    .store_drift      (store_drift_b),
+    .tpl_data         (tpl_data_b),
+    .new_valid        (new_valid_b),
+    .new_layer        (new_layer_b),
+    .new_wire         (new_wire_b),
+    .new_origin       (new_origin_b),
+    .new_origin_group (new_origin_group_b),
+    .tolerance        (tolerance[1]),
+    .cand_valid       (cand_valid_b),
+    .cand_position    (cand_position_b),
+    .cand_slope       (cand_slope_b),
+    .cand_residual    (cand_residual_b),
+    .cand_quality     (cand_quality_b),
+    .cand_origin      (cand_origin_b),
+    .cand_wires       (cand_wires_b)
   );
 
   wire_arbiter u_arbiter_b (
