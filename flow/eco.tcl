@@ -2,6 +2,7 @@
 
 read_db $::env(PNR_DIR)/route.odb
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_macro_pins.tcl]
 
 # Load the slow and fast views
 # The SRAMs are characterised at -55 C for the fast corner, the cells and pads at -40 C.
@@ -131,8 +132,17 @@ foreach pin [get_pins -of_objects $sinks -filter "is_clock"] {
   utl::info FLW 84 [format "Clock driver %s goes to %s_%d for %.0f ps at %s." $name $kind [expr {$size * 2}] [expr {$slew * 1000}] [get_full_name $pin]]
 }
 
-# Patch only when a path or a clock pin fails
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0} {
+# Find the SRAM pins within 10% of their slew or capacitance limits
+# Routed wires moved by the patch and sign-off's own extraction have read
+# up to 3 ps and 1.4 fF above the ECO's view of such a pin (route-27).
+set macro_scenes {func_slow bist_slow}
+set near_pins [macro_pins_near_limits $macro_scenes 0.9]
+foreach item $near_pins {
+  puts [format "eco: SRAM pin %s %s %.4f against %.4f" {*}$item]
+}
+
+# Patch only when a path, a clock pin or an SRAM pin fails
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0 && [llength $near_pins] == 0} {
   puts "eco: no violation, the database is passed on unchanged"
   write_db $::env(PNR_DIR)/eco_patch.odb
 } else {
@@ -147,6 +157,8 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   # (grt::GlobalRouter::addDirtyNet) on route-23's database, and behind
   # repair_design it ran clean.
   repair_design -slew_margin 10 -cap_margin 10
+  set macro_buffers [repair_macro_pins $macro_scenes 0.9]
+  utl::info FLW 103 "Inserted $macro_buffers buffers at SRAM pins."
 
   # Size the new buffers for their wires
   # A net that repair_design splits has no parasitics (EST-0027), so its

@@ -280,9 +280,10 @@ one that did not.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a69c770``. Runs from place-12b to route-17
-used the freeze at ``9e58f63``, and runs from route-19 to route-21c the
-freeze at ``9f42267``. Each later change is listed with its reason:
+The RTL is frozen at commit ``0c68310``. Runs from place-12b to route-17
+used the freeze at ``9e58f63``, runs from route-19 to route-21c the
+freeze at ``9f42267``, and runs from route-22 to route-27 the freeze at
+``a69c770``. Each later change is listed with its reason:
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +312,14 @@ freeze at ``9f42267``. Each later change is listed with its reason:
      - the key's pass bit is a wire of its own
      - the four-state simulation (Icarus) did not elaborate a variable
        index into the two-dimensional key inside a procedural loop
+   * - ``0c68310``
+     - one copy of the new hit's origin and of the tolerance for each group
+       of three tiles, one layer skip for each tile, and five equal slot
+       rings in each tile
+     - sign-off setup in route-27: -0.636 ns on 24 endpoints, all stage-1
+       compare paths that start behind fanout buffers (1.05 ns behind the
+       group's layer skip, 1.85 ns behind the bank's new origin, 1.14 ns
+       behind the tile's slot ring)
 
 After the first batch the bench (12 runs, with the BIST fault run of ``97a7297``),
 the model tests, the case check, the four-state simulation, coverage and
