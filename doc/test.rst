@@ -492,7 +492,7 @@ Mutants that no test can show
 The mutants of the March compare at an abort (``!cancel`` inverted in
 ``march_sequencer``) and of the collar's fail-bit clear (``bist_clear_q``
 stuck at 0) survived until the ``bist_fault`` run was added, and are caught
-by it. Two kinds of mutant change nothing that a port or a register of
+by it. Three kinds of mutant change nothing that a port or a register of
 :doc:`interface` shows:
 
 * The read enable of a window SRAM held high during writes
@@ -509,3 +509,11 @@ by it. Two kinds of mutant change nothing that a port or a register of
   keeps only whether it is 3, and the track word carries only whether both
   segments have quality 3 (bit 0). Qualities 1 and 2 therefore look the
   same at every pin.
+* The rotate condition of a tile's slot rings inverted (``slot_free`` in
+  ``match_tile``). The rings then hold zero until the cycle after the first
+  capture and follow the bank's phase decode from then on. Until then the
+  store is empty and no hit is compared, and from then on the decode steps
+  exactly as the rings rotate, because the phase locks once and never
+  moves again until reset. The mutant therefore behaves as the design at
+  every pin. It was drawn in the landing checks at ``0c68310``, in tile 4
+  of bank B and tile 8 of bank A.

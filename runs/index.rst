@@ -330,8 +330,12 @@ the production test document). After the second batch the landing checks
 passed 8 of 8 at ``a69c770`` (bench 12 of 12, model tests, case check,
 four-state simulation, coverage, mutants, placement, ``--early`` and the
 floorplan check), in 50 minutes beside two flow runs, with the same two
-mutant survivors. A later RTL change needs a reason from a report, a review
-or a failing test, and is recorded here.
+mutant survivors. At ``0c68310`` the landing checks passed 8 of 8 in 25
+minutes beside a flow run, with the quality and window survivors and a new
+one, the inverted rotate condition of the slot rings, which behaves as the
+design at every pin (see the test plan in the production test document).
+A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded here.
 
 Records:
 

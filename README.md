@@ -87,7 +87,7 @@ hand-off views are built and read back by `make signoff`, and `doc/` holds
 the pinout, the chain description, the production test and BIST
 description with tester tables, and the integration notes, generated from
 route-20. CI passes 8 of 8: in 19 minutes alone on this machine, and in
-26 minutes at `f580d34` beside two flow runs. No ATPG tool is installed here, so no stuck-at pattern set or
+25 minutes at `0c68310` beside a flow run. No ATPG tool is installed here, so no stuck-at pattern set or
 fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
