@@ -272,6 +272,33 @@ Area is the standard-cell area of the last database.
      - 0
      - 0 (sign-off DRC and LVS pass)
      - 1.59
+   * - route-28
+     - ``f4ce71d``, clean checkout, broadcast copies of ``0c68310``
+     - sign-off (SIGNOFF FAIL)
+     - -0.581 (sign-off; -0.947 extracted before the ECO)
+     - -11.4
+     - -0.010 (fast corner)
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - 1.61
+   * - route-29
+     - ``fb037cf`` (branch ``tiles``), a fence for each tile
+     - repair, stopped
+     - -0.899
+     - -100.4
+     - +0.094
+     - not reached
+     - not reached
+     - not measured
+   * - route-30
+     - ``786d6da`` (branch ``tiles``), candidate registers outside the fences
+     - global route
+     - -0.61
+     - -3.5
+     - -0.33
+     - 0
+     - not reached
+     - not measured
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
@@ -366,3 +393,5 @@ Records:
    route_25
    route_26
    route_27
+   route_28
+   route_29

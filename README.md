@@ -10,7 +10,7 @@ that completed it. The chip is built in IHP SG13G2 at 120 MHz as one flat
 block, `sandpiper`, with its pad ring (92 pads), ten SRAM macros, full scan in
 eight chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final layout of run route-27: pads, SRAMs, cells by unit and the grid](runs/layout.png)
+![Final layout of run route-28: pads, SRAMs, cells by unit and the grid](runs/layout.png)
 
 The design is **not signed off**. Release 1.0 is run route-20, a `make
 signoff` from a clean checkout of commit `7c6f2a2` in 186 minutes:
@@ -25,44 +25,43 @@ do a removal check in shift and capture (-0.003 ns), a few slew and
 capacitance items, the clock pin slew of five lockup latches, and the
 project's IR-drop check on one VSS rail segment. The release is tagged `v1.0` on the commit
 that records route-20. `signoff run --release` was not run, since it fails
-on any open item. The RTL is frozen at commit `a69c770`, after one batch that registers
-the arbiter's wire compare and the pairing unit's sort key ([runs/index.rst](runs/index.rst)).
+on any open item. The RTL is frozen at commit `0c68310`, whose last change gives the
+tiles their own copies of the bank-wide compare fields ([runs/index.rst](runs/index.rst)).
 
-The latest sign-off is route-27 ([runs/route_27.rst](runs/route_27.rst)),
-on the frozen RTL at commit `f580d34`, every layout stage rebuilt in a
-clone with route-26's synthesis of the same inputs. It passes 27 checks,
-DRC, LVS, routing, antennas, clocks and IR drop among them, and the
-project's clock report, scan shift, gate-level BIST, hold-area, IR-drop and
-four-state checks. It fails setup in func, bist and tap at the slow corner
-(-0.636 ns, 24 endpoints), and one slew (3 ps over) and one capacitance
-item (1.4 fF over) on SRAM pins. Route-26 ([runs/route_26.rst](runs/route_26.rst)),
-a `make signoff` from a clean checkout of `2e8120f`, read -0.899 ns.
-`runs/signoff.csv` holds route-27's figures.
+The latest sign-off is route-28 ([runs/route_28.rst](runs/route_28.rst)),
+a `make signoff` from a clean checkout of `f4ce71d` in 2 h 58 min. It
+passes 27 checks, among them DRC, LVS, routing, antennas, clocks,
+electrical and IR drop, and the project's clock report, scan shift,
+gate-level BIST, hold-area and four-state checks. It fails setup in func,
+bist and tap at the slow corner (-0.581 ns, 111 endpoints), hold at the
+fast corner by 0.010 ns on one SRAM data input, and the project's IR-drop
+check on one row segment (VDD 30.2 mV against 24 mV). `runs/signoff.csv`
+holds route-28's figures.
 
 ## Targets and results
 
 Each row names the run that its figure comes from. Runs are listed in
-[runs/index.rst](runs/index.rst), and `runs/signoff.csv` holds route-27's
+[runs/index.rst](runs/index.rst), and `runs/signoff.csv` holds route-28's
 sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -0.636 ns, 24 endpoints, TNS -4.0 ns (fails) | route-27 |
-| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.62 ns | route-27 |
-| Hold, slow and fast corners | closed in every mode | closed, worst +0.043 ns at the fast corner | route-27 |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | sign-off WNS -0.581 ns, 111 endpoints, TNS -11.4 ns (fails) | route-28 |
+| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.20 ns | route-28 |
+| Hold, slow and fast corners | closed in every mode | -0.010 ns at the fast corner on one SRAM data input (fails) | route-28 |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
 | Instances | about 32,000 (estimate) | 71,620 logic cells, 9,672 flops, 98,087 placed cells | route-20, CELLS_PER_SL = 12 |
 | Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 60.8% once routed | route-12e, route-20 |
 | Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-20 |
-| Scan chains | 8, lengths within 1% | 8 chains of 1,244 cells, 785 lockup latches, stitched by clock branch | route-27 |
-| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-27 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 2.82 to 3.25 ns, skew 0.434 ns (0.576 ns with `tck`); typical 0.402 ns; fast 0.285 ns | route-27 |
-| Hold buffers | under 8% of cell area | 0.28% | route-27 |
-| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-27 |
-| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 13.3 mV, VSS 13.0 mV; shift map VDD 13.2 mV, VSS 13.3 mV; against 24 mV; sign-off `ir` passes | route-27 |
-| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-27 |
-| DRC and LVS | clean with seal ring and fill | both clean | route-27 |
+| Scan chains | 8, lengths within 1% | 8 chains of 1,295 or 1,296 cells, 735 lockup latches, stitched by clock branch | route-28 |
+| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database | route-28 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow 2.89 to 3.41 ns, skew 0.525 ns, also with `tck`; typical 0.329 ns; fast 0.227 ns | route-28 |
+| Hold buffers | under 8% of cell area | 0.27% | route-28 |
+| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D0FF | route-28 |
+| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 30.2 mV (fails), VSS 12.7 mV; shift map VDD 24.7 mV (fails), VSS 13.0 mV; against 24 mV; sign-off `ir` passes | route-28 |
+| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-28 |
+| DRC and LVS | clean with seal ring and fill | both clean | route-28 |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
 set the number of match cells per superlayer to 12, the lowest allowed, and
@@ -92,35 +91,30 @@ fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Setup in func, bist and tap: -0.636 ns at sign-off in route-27 (24
-  endpoints, TNS -4.0 ns), after -0.899 ns in route-26, -1.285 ns in
-  route-22 and -1.69 ns in route-20. The misses are deep compare paths in
-  bank B's tiles, from the slot and group registers to the stage-1
-  registers, about 30 stages of cells that the library has in one size
-  only. Route-26 ([runs/route_26.rst](runs/route_26.rst)) showed where the
-  slack went: the repair at global routing reached -0.42 ns and lost
-  1.15 ns when its nets were rerouted through the rows below superlayer
-  B's template SRAMs, the densest of the core. Route-27 keeps global
-  placement out of 30 um past each template SRAM's halo and removes the
-  rebuffer chains that the repair left (`f580d34`), which took the global
-  routes from -1.57 ns to -0.99 ns and the routed database from -1.661 ns
-  to -0.995 ns before the ECO. The layer RC fitted in `d9f14d4` holds: the
-  routed database reads within 0.1 ns of the global routes, and the ECO's
-  own session within 0.14 ns of the extraction after it. A fence for each
-  tile, to keep each tile's compare cell beside its slot registers, stopped
-  in global placement because the placer counts every soft blockage in
-  every region ([runs/route_27.rst](runs/route_27.rst)).
-- One slew item (0.598 ns against 0.595 ns on a template SRAM data input)
-  and one capacitance item (65.4 fF against 64 fF on a window SRAM output)
-  in route-27. Route-26, without the pin bands, had seven template SRAM
-  pins at up to 1.121 ns and two data outputs at up to 155 fF.
+- Setup in func, bist and tap: -0.581 ns at sign-off in route-28 (111
+  endpoints, TNS -11.4 ns), after -0.636 ns in route-27, -0.899 ns in
+  route-26 and -1.285 ns in route-22. Route-28's RTL change (`0c68310`)
+  gave each tile its own copies of the bank-wide compare fields and took
+  1 to 1.85 ns of fanout buffers off the stage-1 compare paths, but a
+  tile's cells still spread over most of the bank's width, and the routed
+  compare paths lose the gain again in wire buffers (-0.581 ns, 7
+  endpoints). The candidate registers of tiles 8 and 9 miss arbiter B's
+  history compare by up to 0.199 ns (103 endpoints). A fence for each tile
+  now runs (route-29 and route-30 on the `tiles` branch,
+  [runs/route_29.rst](runs/route_29.rst)) and fixed the compare class at
+  repair, but read the same as route-28 at global routing, because the
+  neighbour vote puts part of a tile's compare logic in the next tile's
+  column.
+- Hold at the fast corner: -0.010 ns on `A_DIN[9]` of superlayer B's
+  template SRAM 0 in route-28, left by the ECO.
+- IR drop in the project's check: VDD 30.2 mV (func) and 24.7 mV (shift)
+  against 24 mV in route-28, on one row segment between superlayer B's two
+  template SRAMs where a clock buffer and 15 wire and fanout buffers were
+  placed. That pocket has rows, unlike row A's channel.
 
-Closed in this round: hold in every mode (route-26 and route-27; the `tms`
-miss of route-22 is gone), and the clock report's skew (0.434 ns at the
-slow corner in route-27, 0.358 ns in route-26, against 0.662 ns in route-22),
-by the separate branch drivers of `622a98d`. The ECO's antenna rounds now
-run as a stage of their own from the saved patch (`4793e36`), and did so
-cleanly in both runs.
+Closed in this round: electrical (route-28). The ECO buffers every SRAM pin
+within 10% of its slew or capacitance limit (`f4ce71d`), since
+`repair_design` leaves the nets that SRAM outputs drive alone.
 
 ## Using the repository
 
