@@ -299,6 +299,15 @@ Area is the standard-cell area of the last database.
      - 0
      - not reached
      - not measured
+   * - route-31
+     - ``e9a265c`` (branch ``tiles``), compare cones by tile, no rows in row B's gap
+     - global route
+     - -10.43
+     - -906
+     - -0.59
+     - 0
+     - not reached
+     - not measured
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for

@@ -1,5 +1,5 @@
-Route-29 and route-30: a fence for each tile of superlayer B
-============================================================
+Route-29 to route-31: a fence for each tile of superlayer B
+===========================================================
 
 Both trials are ``make signoff THREADS=6`` (route-29) and ``THREADS=8``
 (route-30) on clean checkouts of the ``tiles`` branch, with the RTL of
@@ -81,5 +81,14 @@ Next steps found here:
 * reserve the pocket between superlayer B's template SRAMs as row A's
   channel is reserved (see the IR drop of route-28).
 
-Route-30 was left running to detailed routing. Its later stages are not
-recorded here.
+Route-30 was stopped early in detailed routing, to free its cores.
+
+Route-31 (``e9a265c``, ``make groute THREADS=5``) gives each tile the fan-in
+cone of its compare registers (20,045 of 20,744 cone cells belong to one
+tile only) and takes the rows out of row B's gap. It came out far worse:
+-2.868 ns after repair (TNS -77 ns) and -10.43 ns at global routing (TNS
+-906 ns), with 598 lockup latches and 0 overflow. The worst paths at global
+routing end in arbiter B: the reset recovery from ``u_reset_sync`` into
+its history registers (-3.47 ns) and tile 6's candidate wires into
+``best_ghost``. Which of the two changes moved arbiter B was not read
+before the session ended, so neither is on the main branch.

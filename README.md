@@ -86,7 +86,7 @@ hand-off views are built and read back by `make signoff`, and `doc/` holds
 the pinout, the chain description, the production test and BIST
 description with tester tables, and the integration notes, generated from
 route-20. CI passes 8 of 8: in 19 minutes alone on this machine, and in
-25 minutes at `0c68310` beside a flow run. No ATPG tool is installed here, so no stuck-at pattern set or
+25 minutes at `0c68310` and at `220ed90` beside flow runs. No ATPG tool is installed here, so no stuck-at pattern set or
 fault coverage exists.
 
 Open items, each with its figure in `signoff/pending`:
@@ -104,7 +104,9 @@ Open items, each with its figure in `signoff/pending`:
   [runs/route_29.rst](runs/route_29.rst)) and fixed the compare class at
   repair, but read the same as route-28 at global routing, because the
   neighbour vote puts part of a tile's compare logic in the next tile's
-  column.
+  column. Route-31 gave each tile its compare cones and took the rows out
+  of row B's gap, and broke arbiter B's paths (-10.43 ns at global
+  routing), for a cause not yet read.
 - Hold at the fast corner: -0.010 ns on `A_DIN[9]` of superlayer B's
   template SRAM 0 in route-28, left by the ECO.
 - IR drop in the project's check: VDD 30.2 mV (func) and 24.7 mV (shift)
