@@ -749,7 +749,7 @@ Resets
      - Loads IDCODE into the instruction register and clears BIST_CTRL,
        which withdraws any request. The sequencer aborts a running March
        test as soon as the withdrawal has passed its synchroniser, and
-       returns the ports within four crossings of the fall of ``trst_n``.
+       returns the ports within six crossings of the fall of ``trst_n``.
        The trigger keeps running. Test-Logic-Reset reached through ``tms``
        has the same effect, counted from the falling edge of ``tck`` in
        that state.
