@@ -4,6 +4,7 @@ read_db $::env(PNR_DIR)/route.odb
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] eco_macro_pins.tcl]
 source [file join [file dirname [info script]] eco_hold.tcl]
+source [file join [file dirname [info script]] eco_skew.tcl]
 
 # Load the slow and fast views
 # The SRAMs are characterised at -55 C for the fast corner, the cells and pads at -40 C.
@@ -180,14 +181,33 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   }
   utl::info FLW 96 "Upsized $buffer_sizes new buffers for their estimated load."
 
-  # Resize for setup
-  # The resizer has no estimate of its own behind the SPEF, so it cannot
-  # time a net that it splits, joins or swaps pins on. A swapped pin kept no
-  # wire of its net and timed short: route-20's ECO read -0.51 ns in its own
-  # session and -1.19 ns once extracted again. A resize keeps the net's
-  # annotation, so setup is repaired by resizing alone.
+  # Delay capture clocks, then resize for setup
+  # Registers that miss setup with room on their other side take a delay
+  # cell at their clock pin first (eco_skew.tcl). The resizer has no
+  # estimate of its own behind the SPEF, so it cannot time a net that it
+  # splits, joins or swaps pins on. A swapped pin kept no wire of its net
+  # and timed short: route-20's ECO read -0.51 ns in its own session and
+  # -1.19 ns once extracted again. A resize keeps the net's annotation, so
+  # setup is then repaired by resizing alone. Resizes that the legalizer
+  # would move over 6 um are taken back, and the resizer runs again without
+  # them, up to three rounds.
   if {$setup_slack < 0.0} {
-    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    set skewed [skew_capture_clocks 0.05]
+    utl::info FLW 112 "Delayed the clocks of $skewed capture registers."
+    report_modes skewed
+    set kept_back {}
+    for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0.05} {incr round} {
+      repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+      set taken_back [fit_resizes $before 6.0]
+      lappend kept_back {*}$taken_back
+      if {[llength $taken_back] == 0} {
+        break
+      }
+    }
+    if {[llength $kept_back] > 0} {
+      unset_dont_touch [get_cells $kept_back]
+    }
+    report_modes resized
   }
 
   # Repair hold

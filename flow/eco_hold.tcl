@@ -13,18 +13,22 @@ proc pad_hold_endpoints {margin setup_room} {
   set padded 0
 
   # Collect the endpoints before any edit, which invalidates the paths
+  # The odb name escapes the brackets that the timer's name shows, so the
+  # pin is found through the pin object.
   set misses {}
+  set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
     set name [get_full_name [$path pin]]
     if {![dict exists $misses $name]} {
       dict set misses $name [sta::time_sta_ui [$path slack]]
+      dict set pins $name [$path pin]
     }
   }
 
   dict for {name hold} $misses {
-    set pin [get_pins -quiet $name]
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
+    set pin [dict get $pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       utl::warn FLW 106 [format "Hold endpoint %s (%.3f ns) is a port, left to sign-off." $name $hold]
       continue
     }
