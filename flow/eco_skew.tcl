@@ -1,21 +1,26 @@
 # Useful skew and resize fitting for the ECO stage
 
 # Delay the clocks of capture registers that miss setup
-# A register whose D input is short of setup by up to a few hundred ps, but
-# whose own outgoing paths and functional hold checks have room, takes a
-# buffer or delay cell in front of its clock pin alone. The cell is the
-# smallest of the ladder whose slow-corner delay covers the miss, and no
-# larger than the room on both sides allows: the capture edge moves by the
-# cell's delay times the early derate, the register's launch by its delay
-# times the late derate, and the hold checks at D and the reset pin lose its
-# fast-corner delay times the late derate. Each pick is timed again once in
-# place and stepped down while a check falls under the margin. The scan
+# A register whose D input is short of setup, but whose own outgoing paths
+# and functional hold checks have room, takes a buffer or delay cell in
+# front of its clock pin alone. The cell is the smallest of the ladder whose
+# slow-corner delay covers the miss, and no larger than the room allows: the
+# capture edge moves by the cell's delay times the early derate, the
+# register's launch by its delay times the late derate, and the hold checks
+# at D and the reset pin lose its fast-corner delay times the late derate.
+# The register's insertion also stays under a cap: the specification's
+# skew limit above the earliest register and its insertion limit, each less
+# a guard for the wire to the cell once it is legalized and routed.
+# Route-35 had no cap, and three registers behind sg13g2_dlygate4sd3_1 and
+# 50 um of wire reached 3.597 ns, a skew of 0.792 ns. Each pick is timed
+# again in place, stepped down while a check falls under the margin and up
+# while setup is short. Where the largest single cell that fits leaves
+# setup short, an sg13g2_buf_1 in front of it adds about 0.1 ns. The scan
 # input is held by the chain's previous register, about 0.2 ns at the fast
 # corner, with 7 ns of setup to spare in shift and capture, so it takes a
-# delay cell of its own where the clock cell leaves it short. The
-# register's latency stays inside the tree's spread, so skew at the ports
-# and insertion are unchanged. Returns the number of clock cells.
-proc skew_capture_clocks {margin} {
+# delay cell of its own where the clock cell leaves it short. Returns the
+# number of registers delayed.
+proc skew_capture_clocks {margin skew_limit insertion_limit guard} {
   set block [ord::get_db_block]
   # Delay into one pin at the slow and fast corners, from the Liberty tables
   set ladder {
@@ -41,6 +46,17 @@ proc skew_capture_clocks {margin} {
     }
   }
 
+  # Cap the insertion
+  set earliest 1e30
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+    set insertion [clock_insertion $pin]
+    if {$insertion ne ""} {
+      set earliest [expr {min($earliest, $insertion)}]
+    }
+  }
+  set cap [expr {min($earliest + $skew_limit, $insertion_limit) - $guard}]
+  utl::info FLW 115 [format "Clock insertion cap %.3f ns, the earliest register at %.3f ns." $cap $earliest]
+
   set skewed 0
   set scan_pads 0
   set done {}
@@ -56,13 +72,15 @@ proc skew_capture_clocks {margin} {
     }
     lappend done [$inst getName]
     set clock_pin [get_pins [$clock_iterm getName]]
+    set data_pin [get_pins [$iterm getName]]
 
-    # Room on both sides
+    # Room on every side
     lassign [register_room $inst] outgoing hold scan_hold
+    set insertion [clock_insertion $clock_pin]
     set need [expr {($margin - $slack) / $early}]
     set pick ""
     foreach {cell slow fast} $ladder {
-      if {$slow * $late > $outgoing - $margin || $fast * $late > $hold - $margin} {
+      if {$slow * $late > $outgoing - $margin || $fast * $late > $hold - $margin || $slow * $late > $cap - $insertion} {
         break
       }
       set pick $cell
@@ -71,8 +89,8 @@ proc skew_capture_clocks {margin} {
       }
     }
     if {$pick eq ""} {
-      utl::warn FLW 109 [format "Register %s misses setup by %.3f ns with %.3f ns out and %.3f ns of hold, clock not delayed." \
-        [$inst getName] $slack $outgoing $hold]
+      utl::warn FLW 109 [format "Register %s misses setup by %.3f ns with %.3f ns out, %.3f ns of hold and %.3f ns of insertion, clock not delayed." \
+        [$inst getName] $slack $outgoing $hold $insertion]
       continue
     }
 
@@ -84,40 +102,57 @@ proc skew_capture_clocks {margin} {
     set cell [[[$clock_iterm getNet] getFirstOutput] getInst]
     incr skewed
 
-    # Step down while a functional check falls under the margin
-    while {1} {
-      lassign [register_room $inst] outgoing hold scan_hold
-      if {$outgoing >= $margin && $hold >= $margin} {
-        break
-      }
+    # Step down while a check falls under the margin
+    while {![register_fits $inst $clock_pin $margin $cap]} {
       set index [lsearch -exact $ladder [[$cell getMaster] getName]]
       if {$index == 0} {
-        utl::warn FLW 110 [format "Register %s keeps %s with %.3f ns out and %.3f ns of hold." \
-          [$inst getName] [[$cell getMaster] getName] $outgoing $hold]
+        utl::warn FLW 110 [format "Register %s keeps %s over a margin." [$inst getName] [[$cell getMaster] getName]]
         break
       }
       $cell swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index - 3}]]]
     }
 
-    # Step up while setup is still short and the room allows
+    # Step up while setup is short and the room allows
     # The ladder's delays are for a 100 ps edge, and a sharp clock edge into
     # one pin gives about a quarter less.
-    while {1} {
+    while {[data_setup $data_pin] < $margin} {
       set index [lsearch -exact $ladder [[$cell getMaster] getName]]
-      set path [lindex [find_timing_paths -to [get_pins [$iterm getName]] -path_delay max] 0]
-      if {[sta::time_sta_ui [$path slack]] >= $margin || $index == [llength $ladder] - 3} {
+      if {$index == [llength $ladder] - 3} {
         break
       }
       $cell swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 3}]]]
-      lassign [register_room $inst] outgoing hold scan_hold
-      if {$outgoing < $margin || $hold < $margin} {
+      if {![register_fits $inst $clock_pin $margin $cap]} {
         $cell swapMaster [[ord::get_db] findMaster [lindex $ladder $index]]
-        lassign [register_room $inst] outgoing hold scan_hold
         break
       }
     }
 
+    # Add a buffer in front where setup is still short
+    # A cell that then breaks a check steps down, and the buffer goes again
+    # if the smallest cell behind it still breaks one.
+    set cells [[$cell getMaster] getName]
+    if {[data_setup $data_pin] < $margin} {
+      set input_iterm [$cell findITerm A]
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$input_iterm getName]] \
+        -location [pin_location $clock_iterm] -buffer_name clk_skew_$skewed -net_name clk_skew_net_$skewed
+      set front [[[$input_iterm getNet] getFirstOutput] getInst]
+      while {![register_fits $inst $clock_pin $margin $cap]} {
+        set index [lsearch -exact $ladder [[$cell getMaster] getName]]
+        if {$index == 0} {
+          remove_front_cell $front $input_iterm
+          set front ""
+          break
+        }
+        $cell swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index - 3}]]]
+      }
+      set cells [[$cell getMaster] getName]
+      if {$front ne ""} {
+        set cells "sg13g2_buf_1 and $cells"
+      }
+    }
+
     # Pad the scan input, stepping up until its hold is met
+    lassign [register_room $inst] outgoing hold scan_hold
     set scan_iterm [$inst findITerm SCD]
     if {$scan_hold < $margin && $scan_iterm ne "NULL" && [$scan_iterm getNet] ne "NULL"} {
       insert_buffer -buffer_cell [lindex $ladder 3] -load_pins [get_pins [$scan_iterm getName]] \
@@ -136,12 +171,53 @@ proc skew_capture_clocks {margin} {
         [$inst getName] [[$pad getMaster] getName] $scan_hold]
     }
 
-    set path [lindex [find_timing_paths -to [get_pins [$iterm getName]] -path_delay max] 0]
-    utl::info FLW 108 [format "Delayed the clock of %s by %s: setup from %.3f to %.3f ns, %.3f ns out, %.3f ns of hold." \
-      [$inst getName] [[$cell getMaster] getName] $slack [sta::time_sta_ui [$path slack]] $outgoing $hold]
+    lassign [register_room $inst] outgoing hold scan_hold
+    utl::info FLW 108 [format "Delayed the clock of %s by %s: setup from %.3f to %.3f ns, %.3f ns out, %.3f ns of hold, insertion %.3f to %.3f ns." \
+      [$inst getName] $cells $slack [data_setup $data_pin] $outgoing $hold $insertion [clock_insertion $clock_pin]]
   }
   utl::info FLW 114 "Padded $scan_pads scan inputs behind delayed clocks."
   return $skewed
+}
+
+# Worst setup slack at a pin
+proc data_setup {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  return [sta::time_sta_ui [$path slack]]
+}
+
+# Whether a delayed register keeps every check and the insertion cap
+proc register_fits {inst clock_pin margin cap} {
+  lassign [register_room $inst] outgoing hold scan_hold
+  return [expr {$outgoing >= $margin && $hold >= $margin && [clock_insertion $clock_pin] <= $cap}]
+}
+
+# Take out the buffer in front of a clock cell
+proc remove_front_cell {front input_iterm} {
+  set net [[$front findITerm A] getNet]
+  set output [[$front findITerm X] getNet]
+  $input_iterm disconnect
+  $input_iterm connect $net
+  odb::dbInst_destroy $front
+  odb::dbNet_destroy $output
+}
+
+# Insertion of a clock pin from the source's rising edge
+# A sink behind an inverter sees that edge as its falling one, so the
+# earlier of the two arrivals is the insertion, as in the clock report. An
+# unclocked pin gives an empty string.
+proc clock_insertion {pin} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {![string is double -strict $rise] && ![string is double -strict $fall]} {
+    return ""
+  }
+  if {![string is double -strict $rise]} {
+    return $fall
+  }
+  if {![string is double -strict $fall]} {
+    return $rise
+  }
+  return [expr {min($rise, $fall)}]
 }
 
 # Centre of a pin in microns
