@@ -192,7 +192,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && [dict size $clock_upsizes] == 0
   # would move over 6 um are taken back, and the resizer runs again without
   # them, up to three rounds.
   if {$setup_slack < 0.0} {
-    set skewed [skew_capture_clocks 0.05 0.6 3.5 0.08]
+    set skewed [skew_capture_clocks 0.05 0.6 3.5 0.04]
     utl::info FLW 112 "Delayed the clocks of $skewed capture registers."
     report_modes skewed
     set kept_back {}

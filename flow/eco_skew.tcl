@@ -10,7 +10,7 @@
 # at D and the reset pin lose its fast-corner delay times the late derate.
 # The register's insertion also stays under a cap: the specification's
 # skew limit above the earliest register and its insertion limit, each less
-# a guard for the wire to the cell once it is legalized and routed.
+# a guard for the wire to the cell once it is legalized and routed, 40 ps.
 # Route-35 had no cap, and three registers behind sg13g2_dlygate4sd3_1 and
 # 50 um of wire reached 3.597 ns, a skew of 0.792 ns. Each pick is timed
 # again in place, stepped down while a check falls under the margin and up
@@ -47,8 +47,13 @@ proc skew_capture_clocks {margin skew_limit insertion_limit guard} {
   }
 
   # Cap the insertion
+  # The SRAMs' clock pins are left out, as in the clock report's skew: they
+  # run about 0.3 ns ahead of the registers by design.
   set earliest 1e30
   foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
     set insertion [clock_insertion $pin]
     if {$insertion ne ""} {
       set earliest [expr {min($earliest, $insertion)}]
@@ -127,28 +132,27 @@ proc skew_capture_clocks {margin skew_limit insertion_limit guard} {
       }
     }
 
-    # Add a buffer in front where setup is still short
-    # A cell that then breaks a check steps down, and the buffer goes again
-    # if the smallest cell behind it still breaks one.
+    # Add a buffer in front where setup is still short and the room allows
+    # A cell that then breaks a check steps down. The resizer keeps its own
+    # list of the buffers that it inserted, so none is taken out again.
     set cells [[$cell getMaster] getName]
-    if {[data_setup $data_pin] < $margin} {
+    lassign [register_room $inst] outgoing hold scan_hold
+    set front_slow [expr {$late * [lindex $ladder 1]}]
+    set front_fast [expr {$late * [lindex $ladder 2]}]
+    if {[data_setup $data_pin] < $margin && $outgoing - $front_slow >= $margin && $hold - $front_fast >= $margin
+        && [clock_insertion $clock_pin] + $front_slow <= $cap} {
       set input_iterm [$cell findITerm A]
-      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$input_iterm getName]] \
+      insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [get_pins [$input_iterm getName]] \
         -location [pin_location $clock_iterm] -buffer_name clk_skew_$skewed -net_name clk_skew_net_$skewed
-      set front [[[$input_iterm getNet] getFirstOutput] getInst]
       while {![register_fits $inst $clock_pin $margin $cap]} {
         set index [lsearch -exact $ladder [[$cell getMaster] getName]]
         if {$index == 0} {
-          remove_front_cell $front $input_iterm
-          set front ""
+          utl::warn FLW 110 [format "Register %s keeps two buffers over a margin." [$inst getName]]
           break
         }
         $cell swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index - 3}]]]
       }
-      set cells [[$cell getMaster] getName]
-      if {$front ne ""} {
-        set cells "sg13g2_buf_1 and $cells"
-      }
+      set cells "sg13g2_buf_1 and [[$cell getMaster] getName]"
     }
 
     # Pad the scan input, stepping up until its hold is met
@@ -189,16 +193,6 @@ proc data_setup {pin} {
 proc register_fits {inst clock_pin margin cap} {
   lassign [register_room $inst] outgoing hold scan_hold
   return [expr {$outgoing >= $margin && $hold >= $margin && [clock_insertion $clock_pin] <= $cap}]
-}
-
-# Take out the buffer in front of a clock cell
-proc remove_front_cell {front input_iterm} {
-  set net [[$front findITerm A] getNet]
-  set output [[$front findITerm X] getNet]
-  $input_iterm disconnect
-  $input_iterm connect $net
-  odb::dbInst_destroy $front
-  odb::dbNet_destroy $output
 }
 
 # Insertion of a clock pin from the source's rising edge
