@@ -51,7 +51,7 @@ proc skew_capture_clocks {margin skew_limit insertion_limit guard} {
   # run about 0.3 ns ahead of the registers by design.
   set earliest 1e30
   foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
     set insertion [clock_insertion $pin]
