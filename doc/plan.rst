@@ -758,6 +758,15 @@ Branches and gates whose registers arrive early then get delay buffers, and
 ``tck``'s root gets delay cells until its mean insertion matches ``clk``'s,
 so the two act as one clock in ``shift`` and ``capture``.
 
+After routing, the ECO gives a register whose D input still misses setup a
+buffer or delay cell at its clock pin alone (useful skew), where its own
+outgoing paths and its hold checks have room. Its insertion stays within
+the skew limit of the earliest register and under the insertion limit, so
+the limits in the table below hold for every register, the delayed ones
+included. A scan input that the later clock leaves short of hold takes a
+delay cell of its own. In route-36 eighteen stage-1 compare registers of
+bank B carry such cells.
+
 The table gives the first budget. On extracted wires, run route-12e (no
 cloning, quadrants split at the core centre) measured 4.07 ns of insertion
 and 1.49 ns of skew at the slow corner, with the late registers behind

@@ -344,6 +344,24 @@ Area is the standard-cell area of the last database.
      - 0
      - 0 (sign-off DRC, LVS and routing pass)
      - 1.60
+   * - route-35
+     - ``a467fa1`` with ``flow/eco_skew.tcl`` of ``ec42914`` less its step-up, from route-33's routed database
+     - sign-off (SIGNOFF FAIL: pending rows that cover nothing, record; the clock report fails)
+     - +0.018 (sign-off)
+     - 0
+     - +0.049 (fast corner)
+     - 0
+     - 0 (sign-off DRC, LVS and routing pass)
+     - 1.60
+   * - route-36
+     - ``e9d1857``, clean clone, stages up to detailed routing from route-33
+     - sign-off (SIGNOFF PASS; the project's clock report fails skew by 5 ps)
+     - +0.018 (sign-off)
+     - 0
+     - +0.042 (fast corner)
+     - 0
+     - 0 (sign-off DRC, LVS and routing pass)
+     - 1.60
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
