@@ -2,6 +2,39 @@
 
 read_db $::env(PNR_DIR)/eco.odb
 
+# Trim the clock cells of registers over the skew limit
+# The ECO caps a delayed register's insertion on its own timing, before its
+# clock cells are legalized and routed. In route-36 the cells landed 30 to
+# 50 um from their registers, and tile 11's stage1_residual[18] came out
+# 0.126 ns later than the ECO's figure, 5 ps over the skew limit. Each such
+# register's sg13g2_dlygate4sd2_1 becomes sg13g2_dlygate4sd1_1, which has
+# the same size and pins, so no wire changes; about 0.07 ns less. Timed as
+# the clock report times it (skew_trim.tcl).
+set skew_limit 0.6
+set trim_margin 0.01
+set trimmed 0
+set report [exec env TRIM_DB=$::env(PNR_DIR)/eco.odb openroad -no_init -exit -threads [thread_count] \
+  [file join [file dirname [info script]] skew_trim.tcl] 2>@ stderr]
+if {![regexp -line {^trim: earliest (\S+)$} $report -> earliest]} {
+  utl::error FLW 116 "The clock insertion of the ECO's clock cells was not measured."
+}
+foreach {line name value} [regexp -all -line -inline {^trim: cell (\S+) (\S+)$} $report] {
+  if {$value <= $earliest + $skew_limit - $trim_margin} {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd2_1"} {
+    utl::warn FLW 117 [format "Clock cell %s (%s) leaves its register at %.3f ns, not trimmed." \
+      $name [[$inst getMaster] getName] $value]
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  utl::info FLW 118 [format "Clock cell %s trimmed to sg13g2_dlygate4sd1_1, its register at %.3f ns against %.3f ns." \
+    $name $value [expr {$earliest + $skew_limit}]]
+  incr trimmed
+}
+utl::info FLW 119 "Trimmed $trimmed clock cells, the earliest register at $earliest ns."
+
 # Fill the empty sites
 # Plain fill cells only, because decap cells beside routed wires break M1.b.
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

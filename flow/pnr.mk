@@ -125,7 +125,7 @@ GROUTE_INPUTS := $(PNR_DIR)/repair.odb flow/global_route.tcl flow/antennas.tcl f
 ROUTE_INPUTS := $(PNR_DIR)/groute.odb flow/route.tcl flow/antennas.tcl
 ECO_INPUTS := $(PNR_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_macro_pins.tcl flow/eco_hold.tcl flow/eco_skew.tcl flow/extract.tcl flow/wire_rc.tcl flow/route_rc.tcl $(MODE_SDCS)
 ECO_ANTENNA_INPUTS := $(PNR_DIR)/eco_patch.odb flow/eco_antennas.tcl flow/eco_route.tcl flow/antennas.tcl
-FINISH_INPUTS := $(PNR_DIR)/eco.odb flow/finish.tcl
+FINISH_INPUTS := $(PNR_DIR)/eco.odb flow/finish.tcl flow/skew_trim.tcl constraints/func.sdc
 GDS_INPUTS := $(PNR_DIR)/final_stream.gds flow/seal_fill.sh flow/fill.py
 
 $(PNR_DIR)/cts.hash: $(PNR_DIR)/dplace.odb FORCE
