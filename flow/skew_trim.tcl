@@ -17,6 +17,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+# The timer takes the extraction once it is read back as SPEF: without that
+# step the registers read 2.13 ns, against the clock report's 2.805 ns.
+set spef [file rootname $::env(TRIM_DB)]_trim_slow.spef
+write_spef $spef
+read_spef $spef
 report_wns
 
 # Insertion from the source's rising edge
