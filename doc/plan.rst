@@ -764,8 +764,10 @@ outgoing paths and its hold checks have room. Its insertion stays within
 the skew limit of the earliest register and under the insertion limit, so
 the limits in the table below hold for every register, the delayed ones
 included. A scan input that the later clock leaves short of hold takes a
-delay cell of its own. In route-36 eighteen stage-1 compare registers of
-bank B carry such cells.
+delay cell of its own. The finish stage times the delayed registers again
+on the routed wires and steps down the cell of any that lies over the skew
+limit. In route-37 eighteen stage-1 compare registers of bank B carry such
+cells, and one was stepped down at finish.
 
 The table gives the first budget. On extracted wires, run route-12e (no
 cloning, quadrants split at the core centre) measured 4.07 ns of insertion

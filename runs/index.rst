@@ -362,6 +362,15 @@ Area is the standard-cell area of the last database.
      - 0
      - 0 (sign-off DRC, LVS and routing pass)
      - 1.60
+   * - route-37
+     - ``b533968``, clean clone, stages up to the ECO from route-36
+     - sign-off (SIGNOFF PASS; every project check passes)
+     - +0.018 (sign-off)
+     - 0
+     - +0.042 (fast corner)
+     - 0
+     - 0 (sign-off DRC, LVS and routing pass)
+     - 1.60
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for

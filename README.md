@@ -10,27 +10,30 @@ that completed it. The chip is built in IHP SG13G2 at 120 MHz as one flat
 block, `sandpiper`, with its pad ring (92 pads), ten SRAM macros, full scan in
 eight chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final layout of run route-36: pads, SRAMs, cells by unit and the grid](runs/layout.png)
+![Final layout of run route-37: pads, SRAMs, cells by unit and the grid](runs/layout.png)
 
-Route-36, a `make signoff` of commit `e9d1857` in a clean clone
-([runs/route_36.rst](runs/route_36.rst)), ends with **SIGNOFF PASS** (29
-checks passed, five with nothing to judge). Every stage up to detailed
-routing had the same inputs as in route-33 (a `make signoff` from a clean
-checkout of the frozen RTL, 2 h 54 min, [runs/route_33.rst](runs/route_33.rst))
-and was taken from it by make's content hashes; the ECO and every later
-stage ran again. The project's own clock report fails on that database by
-5 ps: one register that the ECO delayed reaches 3.410 ns, a skew of
-0.605 ns against the specification's 0.6 ns at the slow corner. That item
-is open (see below), so the hand-off is not complete. The RTL is frozen at
-commit `581e21f` ([runs/index.rst](runs/index.rst)). Release 1.0 was
-route-20, tagged `v1.0`, with setup open. `signoff run --release` was not
-run on route-36.
+The design is **signed off**. Route-37, a `make signoff` of commit `b533968`
+in a clean clone ([runs/route_37.rst](runs/route_37.rst)), ends with
+**SIGNOFF PASS** (29 checks passed, five with nothing to judge), and the
+project's own checks pass on its final database: clock insertion and skew,
+scan shift through all eight chains, gate-level BIST, hold-buffer area, IR
+drop and the four-state simulation. Every stage up to the ECO's antenna
+rounds had the same inputs as in route-36 ([runs/route_36.rst](runs/route_36.rst)),
+whose stages up to detailed routing came from route-33 (a `make signoff`
+from a clean checkout of the frozen RTL, 2 h 54 min,
+[runs/route_33.rst](runs/route_33.rst)); make took them by their inputs'
+content, and the finish stage and every later one ran again. The RTL is
+frozen at commit `581e21f` ([runs/index.rst](runs/index.rst)). Release 1.0
+was route-20, tagged `v1.0`, with setup open. `signoff run --release` was
+not run on route-37.
 
 Setup closed through useful skew in the ECO (`flow/eco_skew.tcl`,
 [runs/route_35.rst](runs/route_35.rst)): eighteen stage-1 compare registers
 of bank B get a buffer or delay cell at their clock pin, within a cap on
 their insertion, and the three scan inputs that the later clock leaves
-short of hold get delay cells of their own.
+short of hold get delay cells of their own. The finish stage then steps
+down the clock cell of any such register that lies over the skew limit
+once routed (one in route-37).
 
 ## Targets and results
 
@@ -40,22 +43,22 @@ figures that the record check compares.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | closed, sign-off WNS +0.018 ns (route-34 -0.334 ns) | route-36 |
-| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.24 ns | route-36 |
-| Hold, slow and fast corners | closed in every mode | closed, worst +0.042 ns at the fast corner | route-36 |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | closed, sign-off WNS +0.018 ns (route-34 -0.334 ns) | route-37 |
+| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.24 ns | route-37 |
+| Hold, slow and fast corners | closed in every mode | closed, worst +0.042 ns at the fast corner | route-37 |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
 | Instances | about 32,000 (estimate) | 73,862 logic cells, 10,386 flops, 101,235 placed cells | route-33, CELLS_PER_SL = 12 |
 | Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 60.8% once routed | route-12e, route-20 |
 | Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-20 |
 | Scan chains | 8, lengths within 1% | 8 chains of 1,298 or 1,299 cells, 746 lockup latches, stitched by clock branch | route-33 |
-| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database, after a zero flush | route-36 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow registers 2.805 to 3.410 ns, skew 0.605 ns (fails by 5 ps, one delayed register); SRAM clock pins 2.62 to 2.74 ns; typical skew 0.383 ns, fast 0.254 ns | route-36 |
-| Hold buffers | under 8% of cell area | 0.24% | route-36 |
-| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D997 | route-36 |
-| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 11.3 mV, VSS 14.3 mV; shift map VDD 10.7 mV, VSS 11.8 mV; against 24 mV; sign-off `ir` passes | route-36 |
-| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-36 |
-| DRC and LVS | clean with seal ring and fill | both clean | route-36 |
+| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database, after a zero flush | route-37 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow registers 2.805 to 3.367 ns, skew 0.562 ns; SRAM clock pins 2.62 to 2.74 ns; typical skew 0.358 ns, fast 0.240 ns (route-36: 0.605 ns, failed) | route-37 |
+| Hold buffers | under 8% of cell area | 0.24% | route-37 |
+| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D997 | route-37 |
+| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 11.3 mV, VSS 14.3 mV; shift map VDD 10.7 mV, VSS 11.8 mV; against 24 mV; sign-off `ir` passes | route-37 |
+| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-37 |
+| DRC and LVS | clean with seal ring and fill | both clean | route-37 |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
 set the number of match cells per superlayer to 12, the lowest allowed, and
@@ -71,7 +74,7 @@ the four-state simulation, constraints for the five modes with crossing
 entries for sign-off, synthesis, the floorplan with the pad ring and macros,
 the power grid, scan replacement and stitching, placement, the clock tree,
 repair in every mode, global and detailed routing, fill, seal ring and GDS,
-with DRC and LVS clean in route-36. The project's own checks for scan shift, gate-level
+with DRC and LVS clean in route-37. The project's own checks for scan shift, gate-level
 BIST, clock insertion and skew, hold-buffer area and IR drop are written
 and seen to fail on bad inputs. BIST is seen to fail: a stuck-at bit or a
 coupling pair injected into each SRAM in turn is reported through the TAP
@@ -83,24 +86,20 @@ comes from route-20, the chain description and tester tables from
 route-33 (the ECO leaves the chains' order as it was). CI passes 8 of 8:
 in 19 minutes alone on this machine, in 23 minutes at `4632127` with 3
 threads beside route-33, and in 31 minutes at `37ec0ed` with 2 threads
-beside route-36's ECO (later commits change only the ECO and documents,
-which CI does not run). No ATPG tool is installed here, so no stuck-at pattern set or
+beside route-36's ECO (later commits change only the stages after
+detailed routing and documents, which CI does not run). No ATPG tool is installed here, so no stuck-at pattern set or
 fault coverage exists.
 
 Open items (`signoff/pending` is empty, since sign-off passes):
 
-- The project's clock report fails at the slow corner by 5 ps in route-36:
-  skew 0.605 ns against the specification's 0.6 ns. The only register over
-  the limit is tile 11 `stage1_residual[18]` of bank B at 3.410 ns, behind
-  the ECO's `sg13g2_buf_1` and `sg13g2_dlygate4sd2_1`. The ECO capped it at
-  3.373 ns from its own timing (3.284 ns), but the cells landed 30 to 50 um
-  from the register in the full tile, and their wires added 0.126 ns. The
-  fix is to judge the cap after the ECO's reroute and extraction and step
-  such a register down there. Its setup then has to hold: tile 11's
-  `stage1_residual[19]` reads +0.055 ns at sign-off with the same cells.
 - Setup closes with little margin: +0.018 ns at sign-off in func, bist and
   tap at the slow corner, on a path that leaves a delayed register (tile 0
   of bank B, `stage1_residual[18]` to `stage2_late[1]`).
+- The ECO caps a delayed register's insertion on its own timing, before
+  its clock cells are legalized and routed, and the finish stage can step
+  down only an `sg13g2_dlygate4sd2_1` afterwards, since the other cells of
+  the ladder have other footprints. A register that lands over the limit
+  behind another cell is reported (FLW-0117) and left to the clock report.
 - The IDCODE's manufacturer field (`0x4CB`, bank 10, code 0x4B of the
   compressed JEP106 form) is a form that IEEE 1149.1 allows, not a code
   assigned to the part's owner, which must replace it before the part is
@@ -111,7 +110,9 @@ Open items (`signoff/pending` is empty, since sign-off passes):
   pass. See [runs/route_35.rst](runs/route_35.rst).
 
 Closed in this round: setup in func, bist and tap (-0.334 ns in route-34,
-+0.018 ns in route-36), by useful skew in the ECO under the insertion cap,
++0.018 ns in route-36 and route-37), by useful skew in the ECO under the
+insertion cap, with the finish stage's trim of a clock cell that lands over
+the skew limit (route-36's 0.605 ns, 5 ps over),
 with resizes that the legalizer would move over 6 um taken back. The hold
 padding procedure and the new one find an instance through the timer's pin
 object, since the odb name escapes a generate block's brackets.
