@@ -76,9 +76,9 @@ First review
        tree. The clocks are timed together in ``shift`` and ``capture``,
        with crossing exceptions only in ``func``, ``bist`` and ``tap``.
      - Sign-off timing in shift and capture at every corner in route-15
-       (setup met, hold -0.12 ns on a scan input, listed in
-       ``signoff/pending``), and the scan shift simulation through every
-       chain on its routed netlist (pass).
+       (setup met, hold -0.12 ns on a scan input, then listed as pending)
+       and in route-37 (met), and the scan shift simulation through every
+       chain on the routed netlist (pass in both).
    * - R5
      - A capture phase offset register was written through ``nc_in``, the
        port whose capture it selected, and was accepted while running. A
@@ -248,8 +248,8 @@ These cases came from working the detailed function through the plan.
        capture cycle. It is stated in the test-mode section of
        :doc:`interface` and in the capture-mode constraints.
      - Sign-off timing in shift and capture at every corner in route-15
-       (setup met, hold miss on a scan input listed in
-       ``signoff/pending``).
+       (setup met, hold miss on a scan input, then listed as pending) and
+       in route-37 (met).
    * - S7
      - A cancel from crossing b + 5 is known only in crossing b + 9, after
        the output stage had already taken the rank-0 result of batch b in
@@ -282,5 +282,5 @@ Open items
 
 No row is open. S4 is closed by the cancel rule in :doc:`interface` and by
 the ``ghost`` run. Every check that was planned has run at least once,
-in route-15. The misses those runs found are listed in
-``signoff/pending``, not here.
+in route-15. The misses those runs found were listed as pending sign-off
+items until they closed; route-37 passes sign-off with none open.

@@ -87,10 +87,10 @@ route-33 (the ECO leaves the chains' order as it was). CI passes 8 of 8:
 in 19 minutes alone on this machine, in 23 minutes at `4632127` with 3
 threads beside route-33, and in 31 minutes at `37ec0ed` with 2 threads
 beside route-36's ECO (later commits change only the stages after
-detailed routing and documents, which CI does not run). No ATPG tool is installed here, so no stuck-at pattern set or
-fault coverage exists.
+detailed routing and documents, which CI does not run). No ATPG tool is
+installed here, so no stuck-at pattern set or fault coverage exists.
 
-Open items (`signoff/pending` is empty, since sign-off passes):
+Open items (sign-off passes, so `signoff/pending` is removed):
 
 - Setup closes with little margin: +0.018 ns at sign-off in func, bist and
   tap at the slow corner, on a path that leaves a delayed register (tile 0
