@@ -221,9 +221,12 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # Join each pad pin to its spine
-# A VDD pad carries a TopMetal2 pin on its core side, which runs straight into
-# a west or east TopMetal2 spine, or joins the outer TopMetal2 ring on the
-# south and north, which must be VDD. A VSS pad has TopMetal2 only at its bond
+# A VDD pad carries a TopMetal2 pin on its core side, 65 um long, which runs
+# straight into a west or east TopMetal2 spine, or joins the outer TopMetal2
+# ring on the south and north, which must be VDD. Each join is a 30 um band
+# across the middle of the pin, as wide as the spine: the kit's rules want a
+# slit in any TopMetal2 wider than 30 um (Slt.c.TM2 among its extra rules),
+# and a join as wide as the pin is 65 um by 38 um or more. A VSS pad has TopMetal2 only at its bond
 # edge, across its own IOVSS and IOVDD strips, so it is fed from its TopMetal1
 # strip nearest the core: through a TopVia2 array into a west or east spine,
 # or by a TopMetal1 bus under the outer ring to a south or north spine.
@@ -337,8 +340,7 @@ foreach feed $feeds {
         add_box $net $tm2 $strip_near [expr {$y - $half}] $core_edge [expr {$y + $half}]
         add_vias $net $via $px0 [expr {$y - $half}] $px1 [expr {$y + $half}]
       } else {
-        add_box $net $tm2 [expr {$edge eq "west" ? $px0 : $px1}] $py0 $pad_edge $py1
-        add_box $net $tm2 $pad_edge [expr {$y - $half}] $core_edge [expr {$y + $half}]
+        add_box $net $tm2 [expr {$edge eq "west" ? $px0 : $px1}] [expr {$y - $half}] $core_edge [expr {$y + $half}]
       }
     }
     south - north {
@@ -354,7 +356,7 @@ foreach feed $feeds {
         set pin_near $py1
       }
       if {$net eq [dict get $outer_net $edge]} {
-        add_box $net $tm2 $px0 $pin_near $px1 [expr {$ring_edge + $inward * $ring_width}]
+        add_box $net $tm2 [expr {$x - $half}] $pin_near [expr {$x + $half}] [expr {$ring_edge + $inward * $ring_width}]
       } else {
         add_box $net $tm1 [expr {$x - $half}] $pin_near [expr {$x + $half}] \
           [expr {$ring_edge + $inward * ($ring_width + $ring_spacing + 1.0)}]

@@ -23,10 +23,11 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Deck options
-# The kit's extra rules are left out, as a release run leaves them out above
-# 10,000 cells. With them the deck takes over an hour on this die.
+# The kit's extra rules run too: they hold the slit rules of wide metal
+# (Slt), which the main rules leave out. With them the deck takes over an
+# hour on this die.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Kit SRAMs
 # The model wraps the kit's behavioral core as the kit's functional model does, and adds the
