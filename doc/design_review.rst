@@ -144,7 +144,9 @@ First review
        every supply pad). Sign-off DRC on the GDS of route-15 failed only
        Metal2 density over the logic (listed). It reports 1,009 markers of
        the kit's recommended rule Pad.fR where each bond pad meets its I/O
-       cell, which it does not count.
+       cell, which it does not count. From route-38 on, sign-off DRC runs
+       the kit's extra rules too, the slit rules of wide metal among them,
+       and passes.
    * - R11
      - The ring was sized for 10 mA per pad. The template SRAMs alone draw
        24 mW, the pads carry 12 to 15 mA, and a 20 um ring over 1.5 mm

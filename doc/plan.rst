@@ -715,9 +715,16 @@ rows at 1.25 times the functional power, so it drops under 0.5 mV. A
 The ring is 30 um per net, the widest TopMetal line that the kit allows
 without slots. From the pads inwards, the ring region holds a 7.5 um gap,
 the 30 um VDD ring, a 5 um gap, the 30 um VSS ring and a 7.5 um offset to
-the core, 80 um in all, so VDD is outermost. A VDD pad has a TopMetal2 pin
-on its core side, which runs straight into a west or east TopMetal2 spine or
-joins the outer ring on the south and north. A VSS pad has TopMetal2 only at
+the core, 80 um in all, so VDD is outermost. A VDD pad has a TopMetal2 pin,
+65 um long, on its core side. A 30 um band across the middle of the pin runs
+straight into a west or east TopMetal2 spine or joins the outer ring on the
+south and north: a join as wide as the pin would be TopMetal2 over 30 um
+wide, which the kit's slit rule Slt.c.TM2 forbids without slits. At
+16 mA/um the band carries far more than the pad's current. It is 1.3
+squares long on the west and east and 2.5 on the south and north, 19 to
+36 mOhm at 0.0145 ohm a square; against joins as wide as the pin, the
+project's IR-drop run read VDD 0.4 mV higher in the func map and 0.6 mV in
+the shift map (route-38 against route-37). A VSS pad has TopMetal2 only at
 its bond edge, across its own IOVSS and IOVDD strips, so it is fed from its
 TopMetal1 strip nearest the core. On the west and east a TopVia2 array over
 that strip takes it into the TopMetal2 spine. On the south and north a

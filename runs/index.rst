@@ -371,6 +371,15 @@ Area is the standard-cell area of the last database.
      - 0
      - 0 (sign-off DRC, LVS and routing pass)
      - 1.60
+   * - route-38
+     - ``af3f2ee``, every stage from an empty build folder; VDD pad joins 30 um wide
+     - sign-off (SIGNOFF PASS with the kit's extra rules in DRC; every project check passes)
+     - +0.018 (sign-off)
+     - 0
+     - +0.042 (fast corner)
+     - 0
+     - 0 (sign-off DRC with the extra rules, LVS and routing pass)
+     - 1.60
 
 From place-12c on, overflow is the global router's: FastRoute's total for a
 run that reached global routing, and the quick CUGR estimate, marked so, for
@@ -494,3 +503,7 @@ Records:
    route_32
    route_33
    route_34
+   route_35
+   route_36
+   route_37
+   route_38

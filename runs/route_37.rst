@@ -24,7 +24,10 @@ among them after the swap, and lock, frozen, rebuilt, levels and faults had
 nothing to judge (the clone has no locked copy beside it; ``signoff lock``
 in the project passes). The figures equal route-36's: setup +0.018 ns
 (tile 0 ``stage1_residual[18]`` to ``stage2_late[1]``), hold +0.042 ns,
-cell area 1.6009 mm², power 81.8 mW. The record check passes.
+cell area 1.6009 mm², power 81.8 mW. The record check passes. Its DRC
+ran the kit's main rules only, as the configuration then left the extra
+rules out; its VDD pad joins break the extra rule Slt.c.TM2, which
+route-38 corrects.
 
 The project's checks
 --------------------

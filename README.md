@@ -10,22 +10,22 @@ that completed it. The chip is built in IHP SG13G2 at 120 MHz as one flat
 block, `sandpiper`, with its pad ring (92 pads), ten SRAM macros, full scan in
 eight chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-![Final layout of run route-37: pads, SRAMs, cells by unit and the grid](runs/layout.png)
+![Final layout of run route-38: pads, SRAMs, cells by unit and the grid](runs/layout.png)
 
-The design is **signed off**. Route-37, a `make signoff` of commit `b533968`
-in a clean clone ([runs/route_37.rst](runs/route_37.rst)), ends with
-**SIGNOFF PASS** (29 checks passed, five with nothing to judge), and the
-project's own checks pass on its final database: clock insertion and skew,
-scan shift through all eight chains, gate-level BIST, hold-buffer area, IR
-drop and the four-state simulation. Every stage up to the ECO's antenna
-rounds had the same inputs as in route-36 ([runs/route_36.rst](runs/route_36.rst)),
-whose stages up to detailed routing came from route-33 (a `make signoff`
-from a clean checkout of the frozen RTL, 2 h 54 min,
-[runs/route_33.rst](runs/route_33.rst)); make took them by their inputs'
-content, and the finish stage and every later one ran again. The RTL is
-frozen at commit `581e21f` ([runs/index.rst](runs/index.rst)). Release 1.0
-was route-20, tagged `v1.0`, with setup open. `signoff run --release` was
-not run on route-37.
+The design is **signed off**. Route-38, a `make signoff` of commit `af3f2ee`
+from an empty build folder ([runs/route_38.rst](runs/route_38.rst)), ends
+with **SIGNOFF PASS** (30 checks passed, four with nothing to judge), its
+DRC with the kit's extra rules, which hold the slit rules of wide metal,
+beside the main ones. The project's own checks pass on its final database:
+clock insertion and skew, scan shift through all eight chains, gate-level
+BIST, hold-buffer area, IR drop and the four-state simulation. Its
+placement and routing are those of route-33 and route-37
+([runs/route_37.rst](runs/route_37.rst)): only the VDD pad joins outside
+the core ring changed. The RTL is frozen at commit `581e21f`
+([runs/index.rst](runs/index.rst)). Release 1.0 was route-20, tagged
+`v1.0`, with setup open. `signoff run --release` was not run on route-38;
+the command's help says that a release run leaves the extra rules out
+above 10,000 cells.
 
 Setup closed through useful skew in the ECO (`flow/eco_skew.tcl`,
 [runs/route_35.rst](runs/route_35.rst)): eighteen stage-1 compare registers
@@ -33,7 +33,7 @@ of bank B get a buffer or delay cell at their clock pin, within a cap on
 their insertion, and the three scan inputs that the later clock leaves
 short of hold get delay cells of their own. The finish stage then steps
 down the clock cell of any such register that lies over the skew limit
-once routed (one in route-37).
+once routed (one in route-37 and route-38).
 
 ## Targets and results
 
@@ -43,22 +43,22 @@ figures that the record check compares.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | closed, sign-off WNS +0.018 ns (route-34 -0.334 ns) | route-37 |
-| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.24 ns | route-37 |
-| Hold, slow and fast corners | closed in every mode | closed, worst +0.042 ns at the fast corner | route-37 |
+| Core clock, func, bist and tap, slow corner | 8.333 ns, setup closed | closed, sign-off WNS +0.018 ns (route-34 -0.334 ns) | route-38 |
+| Shift and capture, slow corner | 40 ns, setup closed | closed, +4.24 ns | route-38 |
+| Hold, slow and fast corners | closed in every mode | closed, worst +0.042 ns at the fast corner | route-38 |
 | Latency, hit to track | at most 30 cycles, one value | 30 cycles in every run | sign-off bench |
 | Pairs extrapolated per crossing | at least 3 where 3 are offered | 3.00 over 163 crossings | sign-off bench, workload |
 | Instances | about 32,000 (estimate) | 73,862 logic cells, 10,386 flops, 101,235 placed cells | route-33, CELLS_PER_SL = 12 |
 | Starting utilization | 53% unless the pad ring sets the die | 47.1% (pad-limited die), 60.8% once routed | route-12e, route-20 |
 | Die | square, set by the pad ring | 2,760 x 2,760 um, core 1,959 x 1,958 um | route-20 |
 | Scan chains | 8, lengths within 1% | 8 chains of 1,298 or 1,299 cells, 746 lockup latches, stitched by clock branch | route-33 |
-| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database, after a zero flush | route-37 |
-| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow registers 2.805 to 3.367 ns, skew 0.562 ns; SRAM clock pins 2.62 to 2.74 ns; typical skew 0.358 ns, fast 0.240 ns (route-36: 0.605 ns, failed) | route-37 |
-| Hold buffers | under 8% of cell area | 0.24% | route-37 |
-| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D997 | route-37 |
-| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 11.3 mV, VSS 14.3 mV; shift map VDD 10.7 mV, VSS 11.8 mV; against 24 mV; sign-off `ir` passes | route-37 |
-| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-37 |
-| DRC and LVS | clean with seal ring and fill | both clean | route-37 |
+| Scan shift | every chain end to end on the routed netlist | all 8 chains pass on the final database, after a zero flush | route-38 |
+| Clock insertion and skew | at most 3.5 ns and 0.6 ns | slow registers 2.805 to 3.367 ns, skew 0.562 ns; SRAM clock pins 2.62 to 2.74 ns; typical skew 0.358 ns, fast 0.240 ns (route-36: 0.605 ns, failed) | route-38 |
+| Hold buffers | under 8% of cell area | 0.24% | route-38 |
+| BIST and TAP | all ten SRAMs pass, clean readout, IDCODE | pass on the final netlist, IDCODE 15A4D997 | route-38 |
+| Static IR drop | 2% per rail at 1.25 times the higher power | func map VDD 11.7 mV, VSS 14.3 mV; shift map VDD 11.3 mV, VSS 11.8 mV; against 24 mV; sign-off `ir` passes | route-38 |
+| Detailed routing | no violation | none, no antenna; sign-off routing and antenna checks pass | route-38 |
+| DRC and LVS | clean with seal ring and fill | both clean; DRC runs the kit's main and extra rules (863 rules and density, 1 h 40 min) | route-38 |
 
 The chip is about 2.1 times the planned instance count. The first synthesis
 set the number of match cells per superlayer to 12, the lowest allowed, and
@@ -74,7 +74,7 @@ the four-state simulation, constraints for the five modes with crossing
 entries for sign-off, synthesis, the floorplan with the pad ring and macros,
 the power grid, scan replacement and stitching, placement, the clock tree,
 repair in every mode, global and detailed routing, fill, seal ring and GDS,
-with DRC and LVS clean in route-37. The project's own checks for scan shift, gate-level
+with DRC (main and extra rules) and LVS clean in route-38. The project's own checks for scan shift, gate-level
 BIST, clock insertion and skew, hold-buffer area and IR drop are written
 and seen to fail on bad inputs. BIST is seen to fail: a stuck-at bit or a
 coupling pair injected into each SRAM in turn is reported through the TAP
@@ -86,8 +86,8 @@ comes from route-20, the chain description and tester tables from
 route-33 (the ECO leaves the chains' order as it was). CI passes 8 of 8:
 in 19 minutes alone on this machine, in 23 minutes at `4632127` with 3
 threads beside route-33, and in 31 minutes at `37ec0ed` with 2 threads
-beside route-36's ECO (later commits change only the stages after
-detailed routing and documents, which CI does not run). No ATPG tool is
+beside route-36's ECO, and in 29 minutes at `af3f2ee` with 6 threads
+beside route-38's sign-off. No ATPG tool is
 installed here, so no stuck-at pattern set or fault coverage exists.
 
 Open items (sign-off passes, so `signoff/pending` is removed):
@@ -104,18 +104,19 @@ Open items (sign-off passes, so `signoff/pending` is removed):
   compressed JEP106 form) is a form that IEEE 1149.1 allows, not a code
   assigned to the part's owner, which must replace it before the part is
   identified on a board.
+- The kit's extra rules, which hold the slit rules of wide metal, run in
+  sign-off's DRC because the configuration asks for them; the command's
+  help says that a `--release` run leaves them out above 10,000 cells, so
+  a release run alone would not show a slit violation.
 - The ECO's reroute ends with one Metal2 spacing violation against its held
   copy of a clock trunk's via patch, which is drawn wider than the router's
   own; sign-off's routing, DRC and LVS checks, which read the real trunk,
   pass. See [runs/route_35.rst](runs/route_35.rst).
 
-Closed in this round: setup in func, bist and tap (-0.334 ns in route-34,
-+0.018 ns in route-36 and route-37), by useful skew in the ECO under the
-insertion cap, with the finish stage's trim of a clock cell that lands over
-the skew limit (route-36's 0.605 ns, 5 ps over),
-with resizes that the legalizer would move over 6 um taken back. The hold
-padding procedure and the new one find an instance through the timer's pin
-object, since the odb name escapes a generate block's brackets.
+Closed in this round: each VDD pad joins its spine or the outer ring by a
+30 um TopMetal2 band across the middle of its pin, within the kit's slit
+rule Slt.c.TM2, and sign-off's DRC runs the kit's extra rules
+([runs/route_38.rst](runs/route_38.rst)).
 
 ## Using the repository
 
